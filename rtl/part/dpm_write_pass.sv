@@ -61,6 +61,7 @@ module dpm_write_pass (
   logic [3:0]  notch_q;
   logic        parity_q;
   logic [7:0]  noise_thr_q;
+  logic [34:0] threshold_part_q [4];
   logic [36:0] threshold_low_q;
   logic [36:0] threshold_high_q;
   logic [37:0] threshold_q;
@@ -172,10 +173,16 @@ module dpm_write_pass (
   end
 
   // ceil(thr * noise / 16), compared with the bin power
-  // it is formed over two cycles after the request, long before cm_done can start the mask pass.
+  // it is formed over three cycles after the request, long before cm_done can start the mask pass.
   always_ff @(posedge clk) begin
-    threshold_low_q <= cm_noise_q * noise_thr_q[3:0];
-    threshold_high_q <= cm_noise_q * noise_thr_q[7:4];
+    for (int k = 0; k < 4; k++) begin
+      threshold_part_q[k] <= cm_noise_q * noise_thr_q[2*k +: 2];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    threshold_low_q <= 37'(threshold_part_q[0]) + (37'(threshold_part_q[1]) << 2);
+    threshold_high_q <= 37'(threshold_part_q[2]) + (37'(threshold_part_q[3]) << 2);
   end
 
   assign threshold_sum = 42'(threshold_low_q) + (42'(threshold_high_q) << 4) + 42'd15;
