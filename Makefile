@@ -4,6 +4,7 @@ FFT_WIDTH ?= 16
 JOBS ?= 8
 
 .PHONY: all ci cases check-cases model-test bench four-state lint signoff-function signoff early withdrawn
+.PHONY: signoff-part signoff-top
 
 all: place-part
 
@@ -38,5 +39,20 @@ signoff-function:
 
 withdrawn:
 	bash scripts/check_withdrawn.sh
+
+# whole sign-off, partition first, then the top on the partition's routed views
+signoff-part: build/dpm_part/6_final.odb
+	signoff run signoff/dpm_part.toml -j $(JOBS) --out build/signoff/dpm_part
+
+signoff-top: build/dpm_top/6_final.odb
+	signoff run signoff/dpm_top.toml -j $(JOBS) --out build/signoff/dpm_top
+
+signoff:
+	status=0; \
+	$(MAKE) signoff-part || status=1; \
+	$(MAKE) signoff-top || status=1; \
+	$(MAKE) own-checks || status=1; \
+	$(MAKE) withdrawn || status=1; \
+	exit $$status
 
 ci: model-test check-cases four-state signoff-function place-part check-floorplan early withdrawn

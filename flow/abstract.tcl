@@ -2,11 +2,12 @@ source $::env(DPM_SETTINGS)
 set build $::env(DPM_BUILD)
 set platform $::env(PLATFORM_DIR)
 set corner $::env(DPM_CORNER)
+set source $::env(DPM_ABSTRACT_SOURCE)
 set views $build/abstract
 
 # One corner per session, because a session with several corners writes the slow clock-to-output into every view.
 set tag [dict get {slow SS typical TT fast FF} $corner]
-read_db $build/3_place.odb
+read_db $build/$source.odb
 foreach vt {LVT RVT SLVT} {
   foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${tag}_nldm_*.lib*]] {
     read_liberty $lib
@@ -17,9 +18,16 @@ foreach master $macro_masters {
 }
 
 # The view SDC leaves out the port driving cell, which would otherwise be counted into every arc.
-read_sdc $views/view.sdc
 source $platform/setRC.tcl
-estimate_parasitics -placement
+if {[file exists $build/$source.spef]} {
+  set ::clock_tree_built 1
+  read_sdc $views/view.sdc
+  set_propagated_clock [all_clocks]
+  read_spef $build/$source.spef
+} else {
+  read_sdc $views/view.sdc
+  estimate_parasitics -placement
+}
 write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
 
 if {$corner eq "slow"} {

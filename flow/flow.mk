@@ -14,6 +14,7 @@ flow_stage = mkdir -p build/$(1)/logs && \
 
 .PHONY: platform synth-part floorplan-part place-part abstract-part synth-top floorplan-top place-top
 .PHONY: early-part early-top early check-floorplan check-floorplan-top pictures FORCE
+.PHONY: stitch-part cts-part route-part final-part stitch-top cts-top route-top final-top
 
 # content stamps
 # A stage depends on a stamp of its inputs, which is rewritten only when their sha256 changes, so a touch or
@@ -85,9 +86,9 @@ build/%/2_5_scan.odb: build/%/2_5_scan.inputs.sha
 	$(call flow_stage,$*,flow/scan.tcl,2_5_scan)
 
 # The flow leaves scan_en free, so the enable gets a buffer tree and shift paths get hold repair.
-build/%/flow.sdc: FORCE constraints/%_func.sdc
+build/%/flow.sdc: FORCE constraints/%_func.sdc flow/flow_scan_en.sdc
 	mkdir -p build/$*
-	sed '/set_case_analysis.*scan_en/d' constraints/$*_func.sdc > $@.new
+	sed '/set_case_analysis.*scan_en/d' constraints/$*_func.sdc | cat - flow/flow_scan_en.sdc $(wildcard flow/$*_flow.sdc) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 build/%/3_place.inputs.sha: FORCE build/%/2_5_scan.odb build/%/flow.sdc flow/place.tcl flow/liberty.tcl
@@ -96,31 +97,104 @@ build/%/3_place.inputs.sha: FORCE build/%/2_5_scan.odb build/%/flow.sdc flow/pla
 build/%/3_place.odb: build/%/3_place.inputs.sha
 	$(call flow_stage,$*,flow/place.tcl,3_place)
 
+# scan chains stitched by location
+build/%/3_stitch.inputs.sha: FORCE build/%/3_place.odb flow/stitch.tcl flow/%.tcl
+	$(inputs_stamp)
+
+build/%/3_stitch.odb: build/%/3_stitch.inputs.sha
+	$(call flow_stage,$*,flow/stitch.tcl,3_stitch)
+
+# stock flow from the clock tree to GDS
+# Each step starts from the database of the step before it, copied into the stock flow's results.
+BACKEND_CONFIG := flow/backend.mk flow/pre_cts.tcl flow/post_cts.tcl flow/final_rc.tcl
+backend_results = build/$(1)/orfs/results/asap7/$(1)/base
+backend_stage = mkdir -p build/$(1)/logs $(call backend_results,$(1)) && \
+  $(ORFS_MAKE) DESIGN_CONFIG=$(CURDIR)/flow/backend.mk DPM_LEVEL=$(1) WORK_HOME=$(CURDIR)/build/$(1)/orfs $(2) \
+  > build/$(1)/logs/$(3).log 2>&1 || { tail -n 30 build/$(1)/logs/$(3).log; exit 1; }
+
+build/%/4_cts.inputs.sha: FORCE build/%/3_stitch.odb build/%/flow.sdc flow/%.mk $(BACKEND_CONFIG)
+	$(inputs_stamp)
+
+build/%/4_cts.odb: build/%/4_cts.inputs.sha
+	mkdir -p $(call backend_results,$*)
+	cp build/$*/3_stitch.odb $(call backend_results,$*)/3_place.odb
+	cp build/$*/flow.sdc $(call backend_results,$*)/3_place.sdc
+	$(call backend_stage,$*,do-4_1_cts do-4_cts,4_cts)
+	cp $(call backend_results,$*)/4_cts.odb $@
+	cp $(call backend_results,$*)/4_cts.sdc build/$*/4_cts.sdc
+
+build/%/5_1_grt.inputs.sha: FORCE build/%/4_cts.odb
+	$(inputs_stamp)
+
+build/%/5_1_grt.odb: build/%/5_1_grt.inputs.sha
+	cp build/$*/4_cts.odb build/$*/4_cts.sdc $(call backend_results,$*)/
+	$(call backend_stage,$*,do-5_1_grt,5_1_grt)
+	cp $(call backend_results,$*)/5_1_grt.odb $@
+	cp $(call backend_results,$*)/5_1_grt.sdc build/$*/5_1_grt.sdc
+
+build/%/5_route.inputs.sha: FORCE build/%/5_1_grt.odb
+	$(inputs_stamp)
+
+build/%/5_route.odb: build/%/5_route.inputs.sha
+	cp build/$*/5_1_grt.odb build/$*/5_1_grt.sdc $(call backend_results,$*)/
+	$(call backend_stage,$*,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_route)
+	cp $(call backend_results,$*)/5_route.odb $@
+	cp $(call backend_results,$*)/5_route.sdc build/$*/5_route.sdc
+
+build/%/6_final.inputs.sha: FORCE build/%/5_route.odb
+	$(inputs_stamp)
+
+build/%/6_final.odb: build/%/6_final.inputs.sha
+	cp build/$*/5_route.odb build/$*/5_route.sdc $(call backend_results,$*)/
+	$(call backend_stage,$*,do-finish,6_report)
+	$(call backend_stage,$*,do-gds,6_gds)
+	for view in v sdc spef def gds; do cp $(call backend_results,$*)/6_final.$$view build/$*/6_final.$$view; done
+	cp $(call backend_results,$*)/6_final.odb $@
+
 # partition abstract from the placed database, for the top
 PART_ABSTRACT := build/dpm_part/abstract
 PART_VIEWS := $(addprefix $(PART_ABSTRACT)/,dpm_part.lef dpm_part_fast.lib dpm_part_typical.lib dpm_part_slow.lib)
 
-build/dpm_part/abstract.inputs.sha: FORCE build/dpm_part/3_place.odb flow/dpm_part.tcl flow/abstract.tcl \
+# The top is built on the routed partition. ABSTRACT_SOURCE = 3_place gives views of the placed one,
+# to try the top's flow early.
+ABSTRACT_SOURCE ?= 6_final
+
+build/dpm_part/abstract.inputs.sha: FORCE build/dpm_part/$(ABSTRACT_SOURCE).odb flow/dpm_part.tcl flow/abstract.tcl \
   constraints/dpm_part_func.sdc
 	$(inputs_stamp)
 
 $(PART_VIEWS) &: build/dpm_part/abstract.inputs.sha
 	mkdir -p $(PART_ABSTRACT)
 	sed '/set_driving_cell/d' constraints/dpm_part_func.sdc > $(PART_ABSTRACT)/view.sdc
-	export DPM_CORNER=fast; $(call flow_stage,dpm_part,flow/abstract.tcl,abstract_fast)
-	export DPM_CORNER=typical; $(call flow_stage,dpm_part,flow/abstract.tcl,abstract_typical)
-	export DPM_CORNER=slow; $(call flow_stage,dpm_part,flow/abstract.tcl,abstract_slow)
+	export DPM_ABSTRACT_SOURCE=$(ABSTRACT_SOURCE); \
+	for corner in fast typical slow; do \
+	  export DPM_CORNER=$$corner; $(call flow_stage,dpm_part,flow/abstract.tcl,abstract_$$corner) || exit 1; \
+	done
 
 synth-part: build/dpm_part/1_synth.v
 floorplan-part: build/dpm_part/2_4_pdn.odb
 place-part: build/dpm_part/3_place.odb
 abstract-part: $(PART_ABSTRACT)/dpm_part.lef
 
+build/dpm_part/6_final.gds build/dpm_part/6_final.spef: build/dpm_part/6_final.odb
+build/dpm_top/6_final.gds build/dpm_top/6_final.spef: build/dpm_top/6_final.odb
+
+stitch-part: build/dpm_part/3_stitch.odb
+cts-part: build/dpm_part/4_cts.odb
+route-part: build/dpm_part/5_route.odb
+final-part: build/dpm_part/6_final.odb
+
 synth-top: build/dpm_top/1_synth.v
 build/dpm_top/2_1_floorplan.inputs.sha: $(PART_ABSTRACT)/dpm_part.lef
 build/dpm_top/3_place.inputs.sha: $(PART_ABSTRACT)/dpm_part_slow.lib $(PART_ABSTRACT)/dpm_part_fast.lib
 floorplan-top: build/dpm_top/2_4_pdn.odb
 place-top: build/dpm_top/3_place.odb
+build/dpm_top/4_cts.inputs.sha: $(PART_ABSTRACT)/dpm_part_slow.lib $(PART_ABSTRACT)/dpm_part_fast.lib
+build/dpm_top/6_final.inputs.sha: build/dpm_part/6_final.gds
+stitch-top: build/dpm_top/3_stitch.odb
+cts-top: build/dpm_top/4_cts.odb
+route-top: build/dpm_top/5_route.odb
+final-top: build/dpm_top/6_final.odb
 
 # early sign-off of constraints and taps
 early-part: build/dpm_part/3_place.odb
@@ -155,6 +229,7 @@ build/pictures/%_placed.png: build/%/3_place.odb scripts/layout_picture.py flow/
 	  $(PICTURE_LEFS) $(PICTURE_LEFS_$*)
 
 # stage databases and stamps stay for the checks and for reruns of later stages
-FLOW_STAGES := 1_synth 2_1_floorplan 2_2_pins 2_3_macros 2_4_pdn 2_5_scan 3_place
+FLOW_STAGES := 1_synth 2_1_floorplan 2_2_pins 2_3_macros 2_4_pdn 2_5_scan 3_place 3_stitch 4_cts 5_1_grt 5_route 6_final
 .SECONDARY: $(foreach level,dpm_part dpm_top,$(addprefix build/$(level)/,1_synth.v 2_1_floorplan.odb 2_2_pins.odb \
-  2_3_macros.odb 2_4_pdn.odb 2_5_scan.odb flow.sdc 3_place.odb $(addsuffix .inputs.sha,$(FLOW_STAGES))))
+  2_3_macros.odb 2_4_pdn.odb 2_5_scan.odb flow.sdc 3_place.odb 3_stitch.odb 4_cts.odb 5_1_grt.odb 5_route.odb \
+  6_final.odb 6_final.gds 6_final.spef $(addsuffix .inputs.sha,$(FLOW_STAGES))))

@@ -178,6 +178,22 @@ foreach group $placement_seeds {
   puts [format "%d seed flops of %s up to y %.2f um" [llength $members] [dict get $group members] [expr {$y / double($micron)}]]
 }
 
+# anchored cells
+foreach {pattern x y} $placement_anchors {
+  set matched 0
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      $inst setLocation [expr {round($x * $micron)}] [expr {round($y * $micron)}]
+      $inst setPlacementStatus FIRM
+      lappend seeds $inst
+      incr matched
+    }
+  }
+  if {!$matched} {
+    error "anchor pattern $pattern matches no instance"
+  }
+}
+
 # global placement
 global_placement -density $place_density -timing_driven
 estimate_parasitics -placement
@@ -189,6 +205,12 @@ foreach inst $seeds {
 
 # slew, capacitance and fanout
 repair_design
+detailed_placement
+
+# setup repair on ideal clocks
+# Hold waits for the clock tree.
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100 -verbose
 detailed_placement
 optimize_mirroring
 check_placement -verbose
