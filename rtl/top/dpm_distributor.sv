@@ -200,8 +200,26 @@ module dpm_distributor (
     end
   end
 
+  // beat index beside the tables
+  // These copies take no reset, so synthesis keeps them apart from beat_base_q and beat_took_q, and they
+  // are placed by the tables. Both are zero from the second cycle of a reset.
+  logic [7:0] table_base_q;
+  logic       table_took_q;
+  logic [7:0] table_beat;
+  logic       table_swap_due;
+
   always_ff @(posedge clk) begin
-    if (group_start & (swap_pending_q | swap_cmd)) begin
+    table_base_q <= beat;
+    table_took_q <= take;
+  end
+
+  assign table_beat     = table_base_q + 8'(table_took_q);
+  assign table_swap_due = (table_beat == 8'd0) & (swap_pending_q | swap_cmd);
+
+  // The copy repeats in every cycle at beat 0 while a swap is due. The last copy is the one at the
+  // group start, as the swap rule asks, and nothing reads the active table before it.
+  always_ff @(posedge clk) begin
+    if (table_swap_due) begin
       for (int k = 0; k < 64; k++) begin
         active_q[k] <= shadow_q[k];
       end
@@ -213,7 +231,6 @@ module dpm_distributor (
   // input register at the pins
   // it loads on every offered beat, taken or not, because it is only read after a take
   logic        capture;
-  logic        swap_due;
   logic        s1_valid_q;
   logic        s1_pad_q;
   logic        s1_end_q;
@@ -225,7 +242,6 @@ module dpm_distributor (
   logic [15:0] s1_coef_q [4];
 
   assign capture  = s_axis_tvalid | pad_q;
-  assign swap_due = first_beat & (swap_pending_q | swap_cmd);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -246,14 +262,19 @@ module dpm_distributor (
       s1_beat_q <= beat;
       s1_data_q <= pad_q ? 64'd0 : s_axis_tdata;
       s1_cell_q <= pad_q ? 12'd0 : s_axis_tuser;
-      // four coefficient candidates, the choice follows in the next stage
-      for (int g = 0; g < 4; g++) begin
-        s1_coef_q[g] <= active_q[{g[1:0], beat[5:2]}];
-      end
-      // beat 0 with a swap reads the table it is about to copy
-      if (swap_due) begin
-        s1_coef_q[0] <= shadow_q[0];
-      end
+    end
+  end
+
+  // four coefficient candidates, the choice follows in the next stage
+  // They load in every cycle, because they are only read after a take, and so s_axis_tvalid does not
+  // reach the tables.
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < 4; g++) begin
+      s1_coef_q[g] <= active_q[{g[1:0], table_beat[5:2]}];
+    end
+    // beat 0 with a swap reads the table it is about to copy
+    if (table_swap_due) begin
+      s1_coef_q[0] <= shadow_q[0];
     end
   end
 
