@@ -28,7 +28,8 @@ four-state Icarus run after reset and the first synthesis report.
      - The enable register also takes the reset and resets to 1, so the gates
        are open through reset. The partition reset stage is on the ungated
        clock.
-     - four-state Icarus run after reset, ``reset_core``, ``reset_both``
+     - ``reset_core``, whose last core reset comes while partitions 2 and 3
+       hold results and have no other work
    * - R2
      - The kit's SRAM models OR a write into the stored word and the
        ``fakeram7_128x64`` model is an empty stub. The FIFO fails at beat

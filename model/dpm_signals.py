@@ -132,6 +132,11 @@ def small_dwell(rng, noise, amplitude=0.0, bin_index=0, h_to_v=1.0, phase_deg=0.
     return pairs
 
 
+def noise_dwell(rng, level):
+    """White noise of the given RMS on each of H and V, clipped at full scale."""
+    return [pack_pair(level * complex_gaussian(rng), level * complex_gaussian(rng)) for _ in range(POINTS)]
+
+
 def constant_dwell(h, v):
     return [pack_pair(h, v) for _ in range(POINTS)]
 

@@ -447,7 +447,19 @@ def build_reset_core(sc):
     resume = core_cycle_at(probe.regs[-1].completed) - preview.accepted[-1]
     for group in range(3):
         sc.group(cells_of(group, 440, 4), gap=max(resume, 10) if group == 0 else 0)
-    return 14500
+
+    # reset while partitions 2 and 3 hold results for the moment unit and have nothing else to do.
+    # nothing wakes them in reset, so only a root gate that is open in reset clears the held results.
+    preview, _ = sc.preview(17000)
+    last = preview.gates[-4:]
+    hit = last[1]['take'] + 10
+    if [gate['partition'] for gate in last] != [0, 1, 2, 3] or max(gate['rise'] for gate in last) > hit - 8:
+        raise RuntimeError('reset_core: the last results are not all held at the reset')
+    assert_ps, release_ps = sc.reset(0, model.core_edge_time(hit) + 300)
+    sc.read(RECORDS, model.first_reg_edge_after(release_ps), note='after core reset')
+    resume = model.first_core_edge_after(release_ps) + 20 - preview.accepted[-1]
+    sc.group(cells_of(0, 460, 4), gap=resume)
+    return 17000
 
 
 def build_reset_reg(sc):
@@ -542,6 +554,7 @@ def build_width(sc):
           for level in (sc.rng.choice((full, -full - 1)) for _ in range(64))]],
         [signals.square_dwell(8, 0, 1), signals.square_dwell(16, 0, 3),
          signals.square_dwell(32, 0, 1), signals.square_dwell(64, 0, 11)],
+        [signals.noise_dwell(sc.rng, level) for level in (17000.0, 16000.0, 18000.0, 16500.0)],
     ]
     for group, dwells in enumerate(plans):
         sc.group([10 + 4 * group + part for part in range(4)], dwells,
@@ -551,10 +564,16 @@ def build_width(sc):
     sc.write(NOTCH, 0)
     for group, dwells in enumerate(plans):
         sc.group([40 + 4 * group + part for part in range(4)], dwells, gap=600 if group == 0 else 0)
-    result, _ = sc.preview(9000)
+    result, _ = sc.preview(10000)
     if not {'butterfly', 'twiddle'} <= set(result.saturation):
         raise RuntimeError(f'width: no saturation at FFT_WIDTH {sc.width}')
-    return 9000
+
+    # loud noise sets the upper bits of the noise floor in every partition
+    loud_cells = [10 + 4 * (len(plans) - 1) + part for part in range(4)]
+    loud = [gate for gate in result.gates if gate['cell'] in loud_cells]
+    if sorted(gate['partition'] for gate in loud if gate['noise'] >> 22) != [0, 1, 2, 3]:
+        raise RuntimeError('width: a noise floor below 2^22 in the loud group')
+    return 10000
 
 
 def build_small(sc):

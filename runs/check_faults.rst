@@ -44,7 +44,10 @@ its benches still passed. In Icarus an unknown enable lets the first cycle's
 clock through as a rising edge, so the gated flops see the reset before the
 gate closes. The Verilator bench from all-ones and random starts also passed
 with the fault, because the enable register starts at 1 and the gate passes
-the first reset edge. No test of the project shows this fault yet; it is
-listed as open. The flush assertion fires at the first edge of an RTL run
+the first reset edge. The ``reset_core`` run now ends with a core reset of
+minimum length that falls while partitions 2 and 3 hold results and have
+nothing else to do. With the fault, record 24 at cycle 15321 carries cell 450
+from before the reset instead of 462, and the run fails. The four-state run
+still cannot show the fault. The flush assertion fires at the first edge of an RTL run
 from an all-ones start, before the reset has acted, so RTL runs from such a
 start report it.

@@ -1,101 +1,234 @@
-===================
-Partition mutants
-===================
+==================
+Mutant survivors
+==================
 
-The partition mutant draw was run on the current RTL with
-``signoff run signoff/dpm_part.toml --only coverage,mutants -j 6``. The stuck
-twiddle partial product bit that had survived an earlier draw is no longer in
-the draw, because the twiddle was rebuilt with carry-save products. Every
-datapath mutant in the present draw was already caught by the registers run.
+Both mutant draws were run with
+``signoff run signoff/dpm_part.toml --only bench,coverage,mutants -j 4``
+and the same command on ``signoff/dpm_top.toml``. The draw is the tool's own.
+The draws after the changes below ran on the RTL of commit 48d7a0d. The
+draws before ran on earlier RTL without the write pass threshold change (top)
+or the distributor table read (both). They drew the same mutants, at moved
+line numbers. Each survivor was either caught by a better test
+or traced to a change that cannot reach the ports with any stream that the
+specification allows.
 
-A twelfth bench run (``small``) was added to tests/cases. It carries 20 groups
-of weak dwells (noise of 0.5 to 250 LSB, tones of 0 to 300 LSB, one dwell in
-nine all zero) with a Hann window, NOISE_THR 1, CLUTTER_GAIN 0xC0, SMOOTH 0
-and NOTCH 1. NOISE_THR is rewritten five times during traffic. With these
-settings most bins pass the mask (counts 51 to 64), and the power, ZDR and
-phase fields sit close enough to zero that a one-LSB change in a bin moves
-them. The run ends at core cycle 9868. The other eleven runs were regenerated
-byte for byte.
+Two runs were changed, and their vectors were generated again. The other ten
+are byte for byte the same.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 15 15
+
+   * - Run
+     - Change
+     - Cycles before
+     - Cycles after
+   * - ``width``
+     - Each of the two passes ends with a group of white noise at 16,000 to
+       18,000 LSB RMS on H and V (``noise_dwell``)
+     - 7,176
+     - 7,688
+   * - ``reset_core``
+     - A last core reset while partitions 2 and 3 hold results and have no
+       other work, then one more group (finding R1 of the design review)
+     - 13,034
+     - 15,682
+
+The twelve runs take 1.2 s together in Verilator after the build.
 
 Tool lines
 ==========
 
-Before and after the new run, the same lines were reported::
+The first line of each block is from the console, the others are the item
+texts in report.json.
+
+Partition, before (182 s) and after (154 s)::
 
    PASS  mutants      2 of 2 items passed
-           pass all: 93.333 % (at least 85), 28 of 30 caught (2 others proved equivalent)
-           pass control: 90 % (at least 70), 18 of 20 caught (1 others proved equivalent)
+   all 93.333 % (at least 85), 28 of 30 caught (2 others proved equivalent)
+   control 90 % (at least 70), 18 of 20 caught (1 others proved equivalent)
+
+Top, before::
+
+   PASS  mutants      2 of 2 items passed, 635 s
+   all 90 % (at least 85), 27 of 30 caught (2 others proved equivalent)
+   control 75 % (at least 70), 15 of 20 caught (0 others proved equivalent)
+
+Top, after::
+
+   PASS  mutants      2 of 2 items passed, 616 s
+   all 93.333 % (at least 85), 28 of 30 caught (2 others proved equivalent)
+   control 75 % (at least 70), 15 of 20 caught (0 others proved equivalent)
+
+A draw in between, on the RTL before the distributor change, proved top
+mutant 99 equivalent and replaced it with mutant 110 (``u_map.update_old_q``
+stuck at 1), which ``width`` catches. That draw gave 16 of 20 in control. The
+proof of mutant 99 takes about as long as the tool allows, so its verdict
+varies from draw to draw.
 
 .. list-table::
    :header-rows: 1
+   :widths: 10 8 46 12 24
 
-   * - Mutant
+   * - Level
+     - Mutant
      - Change
      - Before
      - After
-   * - 8
-     - ``u_fft.u_twiddle2.input_valid_q`` inverted in ``busy``
+   * - top
+     - 1
+     - ``u_part0.u_write_pass.floor_q[25]`` stuck at 0 in the load of
+       ``cm_noise_q``
      - survived
+     - caught by ``width``
+   * - top
+     - 17
+     - ``!scan_en`` stuck at 1 in the FIFO macro's ``ce``
      - survived
-   * - 12
+     - survived, not observable
+   * - top
+     - 23
+     - ``u_part3.u_fft.busy`` terms stuck at 1
+     - survived
+     - survived, not observable
+   * - top
+     - 96
+     - ``u_part3.u_products.product_valid_q`` loses its reset
+     - survived
+     - survived, not observable
+   * - top
+     - 99
+     - flush terms of ``u_part0.u_dwell.busy`` stuck at 0
+     - survived
+     - survived, not observable
+   * - top
+     - 102
+     - ``operand_valid_q`` stuck at 1 in the square load of
+       ``u_part3.u_products``
+     - survived
+     - survived, not observable
+   * - top
+     - 104
+     - ``power_position_q >= 56`` stuck at 1 in
+       ``u_part1.u_write_pass.final_valid_q``
+     - survived
+     - survived, not observable
+   * - top
+     - 105
+     - ``write_en`` inverted in the FIFO's ``busy``
+     - survived
+     - survived, not observable
+   * - partition
+     - 8
+     - ``u_fft.u_twiddle2.input_valid_q`` inverted in its ``busy``
+     - survived
+     - survived, not observable
+   * - partition
+     - 12
      - ``u_fft.valid[1]`` stuck at 1 in ``u_fft.busy``
      - survived
-     - survived
-   * - 98
+     - survived, not observable
+   * - partition
+     - 98
      - ``!macro_valid_q`` stuck at 1 in ``u_mask_sum.start``
      - survived
+     - survived, not observable
+   * - partition
+     - 105
+     - ``request`` inverted as the load enable of
+       ``u_write_pass.noise_thr_q``
      - survived
-   * - 105
-     - ``request`` inverted as the load enable of ``u_write_pass.noise_thr_q``
-     - survived
-     - survived
+     - survived, not observable
 
-Remaining survivors
-===================
+Loud noise
+==========
 
-Mutants 8 and 12 hold the FFT busy term high. Busy only feeds the partition
-clock gate enable (``enable_q``), so the mutants add clock edges while idle and
-change no data at the ports.
+Top mutant 1 clears bit 22 of the noise floor that partition 0 sends with its
+map request and keeps for the mask pass and the result. The bit is set only
+for a noise floor of 2\ :sup:`22` or more, which with the flat window takes
+white noise of about 16,000 LSB RMS per channel. The weather dwells of the
+other runs stay below 2\ :sup:`12`. The noise group of ``width`` gives noise
+floors between 2\ :sup:`22` and 2\ :sup:`23` in all four partitions (noise
+logarithms 5,752 to 5,867), and the generator stops if one of them falls
+below 2\ :sup:`22`. With the mutant on, ``width`` fails::
 
-Mutant 105 loads ``noise_thr_q`` on every cycle except the request. The source
-is ``noise_thr_q[floor_block_q]`` in the dwell control, and ``floor_block_q``
-stays on the same block from the request until the threshold is used by the
-mask pass. The register then holds the same value as in the design. The
-mutant shows only if the mask pass is delayed until the next dwell of the
-partition ends its power pass, and that dwell has another threshold. A version
-of the run with a map clear after a threshold change (14 groups, 10384 cycles)
-did not catch it either, and it was not kept.
+   ERROR m_axis beat 32 (record 16) mismatch: expected tdata 00101c2e0001001a tlast 0 at cycle 5327, got tdata 00101d1d0003201a tlast 0 at cycle 5327
+   ERROR m_axis beat 73 (record 36) mismatch: expected tdata 16999a4cfcb00035 tlast 1 at cycle 7208, got tdata 150a9a4cfcb00035 tlast 1 at cycle 7208
+   BENCH FAIL: 3 errors in test width
 
-Mutant 98 lets a mask pass start while the last read of the previous pass is
-still in the macro stage. It was not analysed to the end. The start also needs
-``issue_valid_q`` low, and ``dwell_ready`` may never rise in that single
-cycle, so the term looks redundant, but this is not proved.
+In the first pass the lower threshold lets 50 bins into the sums instead of
+16. In the second pass (NOISE_THR 0) only the noise logarithm changes.
+
+Survivors that cannot reach the ports
+=====================================
+
+Clock gate enables (top 23, 99 and 105, partition 8 and 12). Top 99 takes
+the flush terms out of the dwell control's busy. During a flush the window
+and FFT pipelines keep the enable up on their own, and the tool proved this
+mutant equivalent in one draw. The others hold a busy term high, so the gated
+clock also runs while the partition or the moment unit is idle. On such an
+edge every flop either loads under a valid that is low while idle (FFT
+stages, window and product operands, result register) or takes a value that
+is read only with such a valid (``smp_first_q``, ``smp_cell_q``,
+``smp_good_q``, ``cm_flag_q``, the spectra read data). At the partition's own
+ports the extra edges would show only if a transfer came without
+``smp_wake``, which the distributor never does.
+
+Scan enable (top 17). The FIFO macro's ``ce`` is no longer held low while
+``scan_en`` is 1. Functional operation holds ``scan_en`` at 0, so this belongs
+to the scan shift simulation, which waits for stitched chains.
+
+Top 96. ``product_valid_q`` loads ``partial_valid_q`` on every edge of the
+gated clock, and ``partial_valid_q`` has a reset. Because the root gate is
+open in reset, ``product_valid_q`` is 0 from the second reset edge on, far
+inside the minimum reset of 16 cycles.
+
+Top 102. The square terms are also loaded while the product pipeline is
+empty. This happens only while ``operand_square_q`` is 0 with no pair in the
+pipeline, that is before the first pair after power-up or after a reset. The
+loaded operands are marked invalid and are replaced by the next pair's cross
+terms before any use.
+
+Top 104. ``final_valid_q`` is set for every bin position instead of positions
+56 to 63. ``floor_q`` then also follows partial segment sums before position
+56, but ``final_first_q`` reloads it at position 56, so the floor at position
+63 is the same. ``floor_block_q`` moves to the next dwell at its position 0
+instead of 56. It is read only when the map request loads, on the fourth
+edge after the position 63 write. The next dwell's position 0 is written two
+cycles later at the earliest and reaches ``floor_block_q`` on the fifth edge,
+one edge after the request has loaded.
+
+Partition 98. The mask pass may start while the last read of the previous
+pass is in the macro stage. That stage holds the last read alone in exactly
+one cycle, two cycles after the read. In that cycle the data or the decision
+stage still holds the read before it, because bin words are written at most
+every second cycle (one word per pair of FFT steps) and a read takes every
+cycle without a write. The start is therefore still blocked. In all twelve
+runs the model never writes one partition's buffer on two consecutive
+cycles.
+
+Partition 105. ``noise_thr_q`` follows the threshold setting of the dwell at
+``floor_block_q`` in every cycle except the request, instead of loading it at
+the request. It differs from the design only if ``floor_block_q`` moves on
+before the requesting dwell's mask pass starts, which needs a later dwell of
+the same partition to reach position 56 of its write pass first. The later
+dwell is pushed through its write pass by the samples after it, or at the
+fastest by a flush at one step per cycle. The mask pass waits only for the
+flag, the previous pass and the accumulators. The accumulators could be
+blocked only by a result from two dwells earlier, and the moment unit takes
+every result within 240 cycles, less than one group. In the model of the
+twelve runs every mask pass starts in the cycle its flag allows, and the
+closest later position 56 is written 105 cycles after it (the flush at the
+end of ``workload``). A commanded clear does not help, as it also stops the
+sample stream and the flushes that would push the later dwell out.
 
 Not checked
 ===========
 
-Coverage is unchanged at 422 of 425 lines. The quadrant case for angles 32 to
-47 in ``dpm_twiddle.sv`` (lines 129 to 131) is still not reached, and it was
-not examined whether those angles are reachable at all.
-
-Top draw
-========
-
-The draw of ``dpm_top`` (RTL of the top timing change, twelve runs) caught
-27 of 30 and 15 of 20 in control logic, against bars of 85% and 70%.
-Survivors::
-
-    survivor 1 (all): u_part0.u_write_pass.floor_q[25] stuck at 0 in 'if (request) begin'
-    survivor 17 (all): rtl/common/dpm_sram_256x64.sv:14: '!scan_en' stuck at 1
-    survivor 23 (all): u_part3.u_fft.busy term stuck at 1
-    survivor 96 (control): u_part3.u_products.product_valid_q loses its reset
-    survivor 99 (control): u_part0.u_dwell busy term stuck at 0
-    survivor 102 (control): u_part3.u_products.operand_valid_q stuck at 1 in the operand load
-    survivor 104 (control): u_part1.u_write_pass 'power_position_q >= 56' stuck at 1
-    survivor 105 (control): u_fifo.write_en inverted in the FIFO's busy
-
-Survivors 23, 99 and 105 act only on clock gate enables. Survivor 17 shows
-only with ``scan_en`` at 1, which no functional run drives. Survivor 1 needs a
-noise floor of 2^25 or more, which no run reaches: a run with loud noise
-would show it. Survivors 96, 102 and 104 have not been analysed yet. None of
-them has a better test yet.
+The analyses above were checked against the model's write and mask start
+times over the twelve runs, not proved. No partition bench drives a transfer
+without ``smp_wake``, so the clock gate mutants were not shown at the
+partition's own ports. Coverage is 425 of 428 lines in the partition and 1,045
+of 1,055 in the top. The quadrant case for angles 32 to 47 in
+``dpm_twiddle.sv`` (lines 129 to 131) is still not reached, and it was not
+examined whether those angles occur at all.
