@@ -30,6 +30,12 @@ set macro_orientation R0
 # scan
 set scan_exempt {}
 
+# scan chains
+set scan_ports {scan_in scan_out}
+set scan_chains {0 core_clk 1 core_clk 2 core_clk 3 core_clk}
+set scan_blocks {}
+set scan_not_last {}
+
 # power grid
 set supply_pin_layer M6
 
@@ -37,4 +43,9 @@ set supply_pin_layer M6
 set place_density 0.64
 set setup_exempt {}
 set placement_seeds {}
+# The root clock gate and its enable register stand at the core_clk pin, so that the top's tree ends
+# at the same point in every partition.
+set placement_anchors [list \
+  u_clock_gate.u_icg 1.2 [expr {$core_margin + $core_rows * 0.27 / 2}] \
+  enable_q* 2.5 [expr {$core_margin + $core_rows * 0.27 / 2}]]
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}

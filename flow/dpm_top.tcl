@@ -62,6 +62,14 @@ set macro_orientation R0
 # scan
 set scan_exempt {u_core_rst_sync.* u_reg_rst_sync.* u_crossing_rst_sync.*}
 
+# scan chains
+# Chains 0 to 15 run through the partitions, bit 4p+j of scan_in and scan_out serving chain j of u_part<p>.
+set scan_ports {scan_in scan_out}
+set scan_chains {16 core_clk 17 core_clk 18 reg_clk}
+set scan_blocks {u_part0 {0 1 2 3} u_part1 {4 5 6 7} u_part2 {8 9 10 11} u_part3 {12 13 14 15}}
+set scan_block_clock core_clk
+set scan_not_last {u_reg_port.u_ack_sync.meta_q* u_reg_port.u_req_sync.meta_q*}
+
 # power grid
 set supply_pin_layer M9
 
@@ -84,11 +92,14 @@ set column_right [expr {$core_margin + $distributor_width - $macro_halo}]
 set middle [expr {$die_height / 2}]
 set map_left [expr {[lindex $die_size 0] - $core_margin - $east_width - 2 * $map_width - $map_gap}]
 set map_top [expr {$core_margin + $stack_allowance + $map_height + $macro_row_halo}]
-set coefficients {u_dist.shadow_q* u_dist.active_q* u_dist.s1_coef_q* u_dist.s2_coef_q*}
+set coefficients {u_dist.shadow_q* u_dist.active_q* u_dist.s1_coef_q* u_dist.s2_coef_q* u_dist.table_base_q* u_dist.table_took_q*}
 set placement_seeds [list \
   [dict create members {u_dist.* tready_q* swap_pending* frame_error* flush_running* flush_event* clear_start* \
     part_rst_n_q* swap_cmd* clear_cmd* map_hold*} exclude $coefficients density 0.4 \
     area [list $column_left [expr {$middle - 12}] $column_right [expr {$middle + 12}]]] \
   [dict create members $coefficients exclude {} density 0.4 \
     area [list $map_left $map_top [expr {$map_left + 2 * $map_width + $map_gap}] [expr {$map_top + 45}]]]]
+# The core reset synchronizer stands beside core_rst_n and the distributor, which gates s_axis_tready and
+# the wake with it. Placed by its fan-out, it went to the map strips, 280 um east.
+set placement_anchors [list u_core_rst_sync.* 4.0 $middle]
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}

@@ -13,7 +13,7 @@ flow_stage = mkdir -p build/$(1)/logs && \
   $(OPENROAD_RUN) $(2) > build/$(1)/logs/$(3).log 2>&1 || { tail -n 30 build/$(1)/logs/$(3).log; exit 1; }
 
 .PHONY: platform synth-part floorplan-part place-part abstract-part synth-top floorplan-top place-top
-.PHONY: early-part early-top early check-floorplan check-floorplan-top pictures FORCE
+.PHONY: early-part early-top early check-floorplan check-floorplan-top pictures pictures-routed FORCE
 .PHONY: stitch-part cts-part route-part final-part stitch-top cts-top route-top final-top
 
 # content stamps
@@ -61,25 +61,25 @@ build/%/2_1_floorplan.inputs.sha: FORCE build/%/1_synth.v flow/%.tcl flow/floorp
 build/%/2_1_floorplan.odb: build/%/2_1_floorplan.inputs.sha
 	$(call flow_stage,$*,flow/floorplan.tcl,2_1_floorplan)
 
-build/%/2_2_pins.inputs.sha: FORCE build/%/2_1_floorplan.odb flow/pins.tcl
+build/%/2_2_pins.inputs.sha: FORCE build/%/2_1_floorplan.odb flow/pins.tcl flow/%.tcl
 	$(inputs_stamp)
 
 build/%/2_2_pins.odb: build/%/2_2_pins.inputs.sha
 	$(call flow_stage,$*,flow/pins.tcl,2_2_pins)
 
-build/%/2_3_macros.inputs.sha: FORCE build/%/2_2_pins.odb flow/%_macros.tcl
+build/%/2_3_macros.inputs.sha: FORCE build/%/2_2_pins.odb flow/%_macros.tcl flow/%.tcl
 	$(inputs_stamp)
 
 build/%/2_3_macros.odb: build/%/2_3_macros.inputs.sha
 	$(call flow_stage,$*,flow/$*_macros.tcl,2_3_macros)
 
-build/%/2_4_pdn.inputs.sha: FORCE build/%/2_3_macros.odb flow/%_pdn.tcl
+build/%/2_4_pdn.inputs.sha: FORCE build/%/2_3_macros.odb flow/%_pdn.tcl flow/%.tcl
 	$(inputs_stamp)
 
 build/%/2_4_pdn.odb: build/%/2_4_pdn.inputs.sha
 	$(call flow_stage,$*,flow/$*_pdn.tcl,2_4_pdn)
 
-build/%/2_5_scan.inputs.sha: FORCE build/%/2_4_pdn.odb flow/scan.tcl
+build/%/2_5_scan.inputs.sha: FORCE build/%/2_4_pdn.odb flow/scan.tcl flow/%.tcl
 	$(inputs_stamp)
 
 build/%/2_5_scan.odb: build/%/2_5_scan.inputs.sha
@@ -91,7 +91,7 @@ build/%/flow.sdc: FORCE constraints/%_func.sdc flow/flow_scan_en.sdc
 	sed '/set_case_analysis.*scan_en/d' constraints/$*_func.sdc | cat - flow/flow_scan_en.sdc $(wildcard flow/$*_flow.sdc) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-build/%/3_place.inputs.sha: FORCE build/%/2_5_scan.odb build/%/flow.sdc flow/place.tcl flow/liberty.tcl
+build/%/3_place.inputs.sha: FORCE build/%/2_5_scan.odb build/%/flow.sdc flow/place.tcl flow/liberty.tcl flow/%.tcl
 	$(inputs_stamp)
 
 build/%/3_place.odb: build/%/3_place.inputs.sha
@@ -226,6 +226,13 @@ build/pictures/%_placed.png: build/%/3_place.odb scripts/layout_picture.py flow/
 	DPM_DATABASE=$< DPM_DEF=build/pictures/$*_placed.def $(OPENROAD_RUN) flow/def.tcl \
 	  > build/pictures/$*_placed.log 2>&1 || { tail -n 30 build/pictures/$*_placed.log; exit 1; }
 	$(PYTHON) scripts/layout_picture.py build/pictures/$*_placed.def $@ $(FLOW_PLATFORM)/lef 900 \
+	  $(PICTURE_LEFS) $(PICTURE_LEFS_$*)
+
+pictures-routed: build/pictures/dpm_part_routed.png build/pictures/dpm_top_routed.png
+
+build/pictures/%_routed.png: build/%/6_final.odb scripts/layout_picture.py
+	mkdir -p build/pictures
+	$(PYTHON) scripts/layout_picture.py build/$*/6_final.def $@ $(FLOW_PLATFORM)/lef 900 \
 	  $(PICTURE_LEFS) $(PICTURE_LEFS_$*)
 
 # stage databases and stamps stay for the checks and for reruns of later stages
