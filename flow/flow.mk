@@ -3,8 +3,13 @@ FLOW_THREADS := 8
 FLOW_PLATFORM := build/platform/asap7
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
+# Clock gates stay out of synthesis and placement, and the stock steps may size them.
+FLOW_BACKEND_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*
+
 ORFS_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) DPM_ROOT=$(CURDIR) \
   NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)"
+BACKEND_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) DPM_ROOT=$(CURDIR) \
+  NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(FLOW_BACKEND_DONT_USE)"
 OPENROAD_RUN = openroad -no_init -exit -threads $(FLOW_THREADS)
 
 # run one of the own stages: level, script, stage name
@@ -85,10 +90,11 @@ build/%/2_5_scan.inputs.sha: FORCE build/%/2_4_pdn.odb flow/scan.tcl flow/%.tcl
 build/%/2_5_scan.odb: build/%/2_5_scan.inputs.sha
 	$(call flow_stage,$*,flow/scan.tcl,2_5_scan)
 
-# The flow leaves scan_en free, so the enable gets a buffer tree and shift paths get hold repair.
+# The flow leaves scan_en and scan_mode free, so both get buffer trees and shift paths get hold repair.
 build/%/flow.sdc: FORCE constraints/%_func.sdc flow/flow_scan_en.sdc
 	mkdir -p build/$*
-	sed '/set_case_analysis.*scan_en/d' constraints/$*_func.sdc | cat - flow/flow_scan_en.sdc $(wildcard flow/$*_flow.sdc) > $@.new
+	sed -e '/set_case_analysis.*scan_en/d' -e '/set_case_analysis.*scan_mode/d' constraints/$*_func.sdc \
+	  | cat - flow/flow_scan_en.sdc $(wildcard flow/$*_flow.sdc) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 build/%/3_place.inputs.sha: FORCE build/%/2_5_scan.odb build/%/flow.sdc flow/place.tcl flow/liberty.tcl flow/%.tcl
@@ -109,7 +115,7 @@ build/%/3_stitch.odb: build/%/3_stitch.inputs.sha
 BACKEND_CONFIG := flow/backend.mk flow/pre_cts.tcl flow/post_cts.tcl flow/final_rc.tcl
 backend_results = build/$(1)/orfs/results/asap7/$(1)/base
 backend_stage = mkdir -p build/$(1)/logs $(call backend_results,$(1)) && \
-  $(ORFS_MAKE) DESIGN_CONFIG=$(CURDIR)/flow/backend.mk DPM_LEVEL=$(1) WORK_HOME=$(CURDIR)/build/$(1)/orfs $(2) \
+  $(BACKEND_MAKE) DESIGN_CONFIG=$(CURDIR)/flow/backend.mk DPM_LEVEL=$(1) WORK_HOME=$(CURDIR)/build/$(1)/orfs $(2) \
   > build/$(1)/logs/$(3).log 2>&1 || { tail -n 30 build/$(1)/logs/$(3).log; exit 1; }
 
 build/%/4_cts.inputs.sha: FORCE build/%/3_stitch.odb build/%/flow.sdc flow/%.mk $(BACKEND_CONFIG)
@@ -232,7 +238,7 @@ pictures-routed: build/pictures/dpm_part_routed.png build/pictures/dpm_top_route
 
 build/pictures/%_routed.png: build/%/6_final.odb scripts/layout_picture.py
 	mkdir -p build/pictures
-	$(PYTHON) scripts/layout_picture.py build/$*/6_final.def $@ $(FLOW_PLATFORM)/lef 900 \
+	PICTURE_LAYERS=M4,M5,M6,M7,M4.OBS $(PYTHON) scripts/layout_picture.py build/$*/6_final.def $@ $(FLOW_PLATFORM)/lef 900 \
 	  $(PICTURE_LEFS) $(PICTURE_LEFS_$*)
 
 # stage databases and stamps stay for the checks and for reruns of later stages

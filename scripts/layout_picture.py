@@ -19,6 +19,18 @@ lef_options.read_lef_with_def = False
 view = lay.LayoutView()
 view.load_layout(def_file, options, True)
 view.max_hier()
+
+# routed views show only the named layers, e.g. the routing metals
+shown = [name for name in os.environ.get("PICTURE_LAYERS", "").split(",") if name]
+if shown:
+    layout = view.active_cellview().layout()
+    layer = view.begin_layers()
+    while not layer.at_end():
+        properties = layer.current()
+        info = layout.get_info(properties.layer_index()) if properties.layer_index() >= 0 else None
+        properties.visible = info is not None and info.name in shown
+        view.set_layer_properties(layer, properties)
+        layer.next()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
