@@ -9,3 +9,10 @@ set_max_delay 3636 -from [get_ports scan_en] -to [get_clocks reg_clk]
 # against a minimum delay 30 ps earlier than the budget.
 set_input_delay {*}$core_outside -min -30 [concat $sample_inputs [get_ports m_axis_tready] $core_chain_in]
 set_input_delay {*}$reg_outside -min -30 [concat $register_inputs $reg_chain_in]
+
+# scan mode
+# The flow leaves scan_mode free so that its net is buffered, and scan_mode selects the reset bypass
+# into every register. Both sign-off modes hold it constant, so it gets the four cycles of scan_en.
+set_multicycle_path -setup 4 -from [get_ports scan_mode]
+set_multicycle_path -hold 3 -from [get_ports scan_mode]
+set_max_delay 3636 -from [get_ports scan_mode] -to [get_clocks reg_clk]
