@@ -4,7 +4,7 @@ FFT_WIDTH ?= 16
 JOBS ?= 8
 
 .PHONY: all ci cases check-cases model-test bench four-state lint signoff-function signoff early withdrawn
-.PHONY: signoff-part signoff-top
+.PHONY: signoff-part signoff-top scan-shift
 
 all: place-part
 
@@ -40,6 +40,11 @@ signoff-function:
 withdrawn:
 	bash scripts/check_withdrawn.sh
 
+# shift through every chain of the final netlists
+scan-shift: build/dpm_part/6_final.odb build/dpm_top/6_final.odb
+	bash scripts/scan_shift.sh dpm_part build/dpm_part/6_final.v
+	bash scripts/scan_shift.sh dpm_top build/dpm_top/6_final.v build/dpm_part/6_final.v
+
 # whole sign-off, partition first, then the top on the partition's routed views
 signoff-part: build/dpm_part/6_final.odb
 	signoff run signoff/dpm_part.toml -j $(JOBS) --out build/signoff/dpm_part
@@ -51,6 +56,7 @@ signoff:
 	status=0; \
 	$(MAKE) signoff-part || status=1; \
 	$(MAKE) signoff-top || status=1; \
+	$(MAKE) scan-shift || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) withdrawn || status=1; \
 	exit $$status
