@@ -13,7 +13,6 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(DPM_ROOT)/flow/pre_cts.tcl
 export POST_CTS_TCL = $(DPM_ROOT)/flow/post_cts.tcl
 export DPM_FLOW_SDC = $(DPM_ROOT)/build/$(DPM_LEVEL)/flow.sdc
-export DPM_CTS_REGISTER_SINKS ?=
 
 # timing repair
 export SETUP_SLACK_MARGIN = 0

@@ -100,6 +100,11 @@ set placement_seeds [list \
   [dict create members $coefficients exclude {} density 0.4 \
     area [list $map_left $map_top [expr {$map_left + 2 * $map_width + $map_gap}] [expr {$map_top + 45}]]]]
 # The core reset synchronizer stands beside core_rst_n and the distributor, which gates s_axis_tready and
-# the wake with it. Placed by its fan-out, it went to the map strips, 280 um east.
-set placement_anchors [list u_core_rst_sync.* 4.0 $middle]
+# the wake with it. Placed by its fan-out, it went to the map strips, 280 um east. Its pin copy for
+# m_axis_tvalid stands at the east edge beside that pin.
+set placement_anchors [list \
+  u_core_rst_sync.meta_q* 4.0 $middle \
+  u_core_rst_sync.sync_q* 4.0 $middle \
+  {u_core_rst_sync.pin_q\\\[0\\\]*} 4.0 $middle \
+  {u_core_rst_sync.pin_q\\\[1\\\]*} [expr {[lindex $die_size 0] - $core_margin - 3.0}] $middle]
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}

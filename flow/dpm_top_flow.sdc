@@ -11,8 +11,10 @@ set_input_delay {*}$core_outside -min -30 [concat $sample_inputs [get_ports m_ax
 set_input_delay {*}$reg_outside -min -30 [concat $register_inputs $reg_chain_in]
 
 # scan mode
-# The flow leaves scan_mode free so that its net is buffered, and scan_mode selects the reset bypass
-# into every register. Both sign-off modes hold it constant, so it gets the four cycles of scan_en.
+# The flow leaves scan_mode free so that placement buffers its net, and gives it the four cycles of
+# scan_en. Both sign-off modes hold it constant, and while it is free the raw resets reach the
+# registers' data pins through the reset bypass, which only scan_mode = 1 selects.
 set_multicycle_path -setup 4 -from [get_ports scan_mode]
 set_multicycle_path -hold 3 -from [get_ports scan_mode]
 set_max_delay 3636 -from [get_ports scan_mode] -to [get_clocks reg_clk]
+set_false_path -from [get_ports {core_rst_n reg_rst_n}] -to [all_registers -data_pins]

@@ -115,7 +115,8 @@ build/%/3_stitch.odb: build/%/3_stitch.inputs.sha
 BACKEND_CONFIG := flow/backend.mk flow/pre_cts.tcl flow/post_cts.tcl flow/final_rc.tcl
 backend_results = build/$(1)/orfs/results/asap7/$(1)/base
 backend_stage = mkdir -p build/$(1)/logs $(call backend_results,$(1)) && \
-  $(BACKEND_MAKE) DESIGN_CONFIG=$(CURDIR)/flow/backend.mk DPM_LEVEL=$(1) WORK_HOME=$(CURDIR)/build/$(1)/orfs $(2) \
+  $(BACKEND_ENV_$(1)) $(BACKEND_MAKE) DESIGN_CONFIG=$(CURDIR)/flow/backend.mk DPM_LEVEL=$(1) \
+  WORK_HOME=$(CURDIR)/build/$(1)/orfs $(BACKEND_VARS_$(1)) $(2) \
   > build/$(1)/logs/$(3).log 2>&1 || { tail -n 30 build/$(1)/logs/$(3).log; exit 1; }
 
 build/%/4_cts.inputs.sha: FORCE build/%/3_stitch.odb build/%/flow.sdc flow/%.mk $(BACKEND_CONFIG)
@@ -161,6 +162,8 @@ build/%/6_final.odb: build/%/6_final.inputs.sha
 PART_ABSTRACT := build/dpm_part/abstract
 PART_VIEWS := $(addprefix $(PART_ABSTRACT)/,dpm_part.lef dpm_part_fast.lib dpm_part_typical.lib dpm_part_slow.lib)
 
+TOP_CTS_REGISTER_SINKS ?=
+
 # The top is built on the routed partition. ABSTRACT_SOURCE = 3_place gives views of the placed one,
 # to try the top's flow early.
 ABSTRACT_SOURCE ?= 6_final
@@ -195,7 +198,14 @@ build/dpm_top/2_1_floorplan.inputs.sha: $(PART_ABSTRACT)/dpm_part.lef
 build/dpm_top/3_place.inputs.sha: $(PART_ABSTRACT)/dpm_part_slow.lib $(PART_ABSTRACT)/dpm_part_fast.lib
 floorplan-top: build/dpm_top/2_4_pdn.odb
 place-top: build/dpm_top/3_place.odb
-build/dpm_top/4_cts.inputs.sha: $(PART_ABSTRACT)/dpm_part_slow.lib $(PART_ABSTRACT)/dpm_part_fast.lib
+build/dpm_top/4_cts.inputs.sha: $(PART_ABSTRACT)/dpm_part_slow.lib $(PART_ABSTRACT)/dpm_part_fast.lib \
+  flow/dpm_top_post_cts.tcl
+
+# The top's own hook after the clock tree can move clock gates and SRAMs onto the register tree, and
+# repairs hold with a larger buffer allowance. Repair after global routing stops at the same allowance,
+# so the top skips it.
+BACKEND_ENV_dpm_top := DPM_CTS_REGISTER_SINKS="$(TOP_CTS_REGISTER_SINKS)"
+BACKEND_VARS_dpm_top := POST_CTS_TCL=$(CURDIR)/flow/dpm_top_post_cts.tcl SKIP_INCREMENTAL_REPAIR=1
 build/dpm_top/6_final.inputs.sha: build/dpm_part/6_final.gds
 stitch-top: build/dpm_top/3_stitch.odb
 cts-top: build/dpm_top/4_cts.odb
