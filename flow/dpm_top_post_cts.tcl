@@ -1,75 +1,102 @@
-# clock gates and SRAMs onto the register tree
-# The tree builder puts every sink that is not a register on the macro tree, and at the top it delays
-# the register tree by the partitions' insertion delay. Clock gates and SRAMs left on the macro tree
-# are then about 200 ps early against the registers around them, so each one is moved to the nearest
-# leaf of its register tree.
-if {$::env(DPM_CTS_REGISTER_SINKS) ne ""} {
-  set block [ord::get_db_block]
-  set leaves {}
-  foreach inst [$block getInsts] {
-    if {[regexp {^clkbuf_leaf_\d+_(.+)_regs$} [$inst getName] -> root]} {
-      dict lappend leaves $root $inst
-    }
-  }
-  set moved 0
-  foreach inst [$block getInsts] {
-    if {![regexp {^clkbuf_(?:leaf_)?[\d_]+(.+)$} [$inst getName] -> root]} continue
-    if {[string match *_regs $root] || ![dict exists $leaves $root]} continue
-    set net [[$inst findITerm Y] getNet]
-    foreach load [$net getITerms] {
-      if {[$load isOutputSignal]} continue
-      set sink [$load getInst]
-      set master [[$sink getMaster] getName]
-      set wanted 0
-      foreach pattern $::env(DPM_CTS_REGISTER_SINKS) {
-        if {[string match $pattern $master]} {
-          set wanted 1
-        }
-      }
-      if {!$wanted} continue
-      lassign [$sink getLocation] x y
-      set best ""
-      set best_distance 0
-      foreach leaf [dict get $leaves $root] {
-        lassign [$leaf getLocation] lx ly
-        set distance [expr {abs($lx - $x) + abs($ly - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
-          set best $leaf
-          set best_distance $distance
-        }
-      }
-      $load disconnect
-      $load connect [[$best findITerm Y] getNet]
-      incr moved
-    }
-  }
-
-  # buffers left without loads
-  set removed 0
-  set again 1
-  while {$again} {
-    set again 0
-    foreach inst [$block getInsts] {
-      if {![regexp {^(clkbuf|delaybuf)_} [$inst getName]]} continue
-      set net [[$inst findITerm Y] getNet]
-      if {$net ne "NULL" && [llength [$net getITerms]] > 1} continue
-      odb::dbInst_destroy $inst
-      if {$net ne "NULL"} {
-        odb::dbNet_destroy $net
-      }
-      incr removed
-      set again 1
-    }
-  }
-  puts "$moved clock sinks moved to the register tree, $removed clock buffers removed"
-}
-
 # budgets against the built tree
 set ::clock_tree_built 1
 source $::env(DPM_FLOW_SDC)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# clock gates delayed to the registers' latency
+# The tree builder puts the clock gates on the macro tree with the partitions, and delays the register
+# tree by the partitions' insertion delay. The gated registers then clock some 150 ps ahead of the rest
+# and the enables miss their gating checks, so each gate gets a chain of buffers ahead of its clock pin
+# that brings the mean latency of its registers to that of the ungated ones at the slow corner.
+set block [ord::get_db_block]
+set latency {}
+dict for {clock pins} [::clock_arrival::latencies] {
+  dict for {pin corners} $pins {
+    dict set latency [[[sta::sta_to_db_pin $pin] getInst] getName] [list $clock [dict get $corners slow]]
+  }
+}
+
+proc gate_registers {gate latency} {
+  set registers {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach load [$net getITerms] {
+      if {[$load isOutputSignal]} continue
+      set inst [$load getInst]
+      set name [$inst getName]
+      if {[dict exists $latency $name]} {
+        lappend registers $name
+        continue
+      }
+      if {![regexp {^(BUF|INV|CKINV|ICG)} [[$inst getMaster] getName]]} continue
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $registers
+}
+
+set gated {}
+set gates {}
+foreach inst [$block getInsts] {
+  if {![string match ICGx* [[$inst getMaster] getName]]} continue
+  set registers [gate_registers $inst $latency]
+  dict set gates [$inst getName] $registers
+  foreach name $registers {
+    dict set gated $name 1
+  }
+}
+
+set totals {}
+dict for {name entry} $latency {
+  if {[dict exists $gated $name]} continue
+  lassign $entry clock delay
+  dict lappend totals $clock $delay
+}
+set target {}
+dict for {clock delays} $totals {
+  dict set target $clock [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$delays]] / [llength $delays]}]
+  puts [format "%s: ungated registers at %.1f ps mean latency" $clock [expr {[dict get $target $clock] * 1e12}]]
+}
+
+set stage_delay 25e-12
+set inserted 0
+dict for {name registers} $gates {
+  if {![llength $registers]} continue
+  set gate [$block findInst $name]
+  set driver ""
+  foreach load [[[$gate findITerm CLK] getNet] getITerms] {
+    if {[$load isOutputSignal]} {
+      set driver [[$load getInst] getMaster]
+    }
+  }
+  if {$driver ne "" && [string match ICGx* [$driver getName]]} continue
+  set clock [lindex [dict get $latency [lindex $registers 0]] 0]
+  set sum 0.0
+  foreach register $registers {
+    set sum [expr {$sum + [lindex [dict get $latency $register] 1]}]
+  }
+  set shortfall [expr {[dict get $target $clock] - $sum / [llength $registers]}]
+  set stages [expr {max(0, min(20, int(round($shortfall / $stage_delay))))}]
+  lassign [$gate getLocation] x y
+  set micron [$block getDbUnitsPerMicron]
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [sta::find_pin $name/CLK] \
+      -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] \
+      -buffer_name gate_delay_${name}_$stage -net_name gate_delay_${name}_$stage
+  }
+  incr inserted $stages
+  puts [format "%s: %d registers, %.1f ps early, %d buffers" $name [llength $registers] [expr {$shortfall * 1e12}] $stages]
+}
+puts "$inserted delay buffers ahead of [dict size $gates] clock gates"
+detailed_placement
 estimate_parasitics -placement
 report_clock_skew -setup
 

@@ -162,8 +162,6 @@ build/%/6_final.odb: build/%/6_final.inputs.sha
 PART_ABSTRACT := build/dpm_part/abstract
 PART_VIEWS := $(addprefix $(PART_ABSTRACT)/,dpm_part.lef dpm_part_fast.lib dpm_part_typical.lib dpm_part_slow.lib)
 
-TOP_CTS_REGISTER_SINKS ?=
-
 # The top is built on the routed partition. ABSTRACT_SOURCE = 3_place gives views of the placed one,
 # to try the top's flow early.
 ABSTRACT_SOURCE ?= 6_final
@@ -201,10 +199,9 @@ place-top: build/dpm_top/3_place.odb
 build/dpm_top/4_cts.inputs.sha: $(PART_ABSTRACT)/dpm_part_slow.lib $(PART_ABSTRACT)/dpm_part_fast.lib \
   flow/dpm_top_post_cts.tcl
 
-# The top's own hook after the clock tree can move clock gates and SRAMs onto the register tree, and
-# repairs hold with a larger buffer allowance. Repair after global routing stops at the same allowance,
-# so the top skips it.
-BACKEND_ENV_dpm_top := DPM_CTS_REGISTER_SINKS="$(TOP_CTS_REGISTER_SINKS)"
+# The top's own hook after the clock tree delays the clock gates to the registers' latency and repairs
+# hold with a larger buffer allowance. Repair after global routing stops at the default allowance, so
+# the top skips it.
 BACKEND_VARS_dpm_top := POST_CTS_TCL=$(CURDIR)/flow/dpm_top_post_cts.tcl SKIP_INCREMENTAL_REPAIR=1
 build/dpm_top/6_final.inputs.sha: build/dpm_part/6_final.gds
 stitch-top: build/dpm_top/3_stitch.odb

@@ -325,22 +325,17 @@ module dpm_distributor (
 
   assign early_wake = {4{pad_q | (armed_q & (idle_q[3:1] == 3'b111))}} | map_wake | {s1_end_q, 3'b000};
 
+  // The wake flops take no reset, which keeps the synchronized reset out of the map and moment wake
+  // paths from the east. Their inputs are known from the first reset edge, so they are known from the
+  // fourth, and a wake held over from before a reset only opens the partition gates, which the
+  // partitions' own reset holds open.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      early_d1_q  <= 4'd0;
-      early_d2_q  <= 4'd0;
-      offer_d1_q  <= 1'b0;
-      moment_d1_q <= 4'd0;
-      hold_q      <= 4'd0;
-      wake_q      <= 4'd0;
-    end else begin
-      early_d1_q  <= early_wake;
-      early_d2_q  <= early_d1_q;
-      offer_d1_q  <= s_axis_tvalid;
-      moment_d1_q <= moment_wake;
-      hold_q      <= early_wake | early_d1_q | early_d2_q | {4{s_axis_tvalid | offer_d1_q}} | moment_wake | moment_d1_q;
-      wake_q      <= {4{s_axis_tvalid}} | moment_wake | hold_q;
-    end
+    early_d1_q  <= early_wake;
+    early_d2_q  <= early_d1_q;
+    offer_d1_q  <= s_axis_tvalid;
+    moment_d1_q <= moment_wake;
+    hold_q      <= early_wake | early_d1_q | early_d2_q | {4{s_axis_tvalid | offer_d1_q}} | moment_wake | moment_d1_q;
+    wake_q      <= {4{s_axis_tvalid}} | moment_wake | hold_q;
   end
 
   // partition port registers
