@@ -9,6 +9,7 @@ JOBS ?= 8
 all: place-part
 
 include flow/flow.mk
+include scripts/checks.mk
 
 # reference model and vectors
 cases:

@@ -1,0 +1,250 @@
+====================
+Project's own checks
+====================
+
+Five scripts measure the targets that the sign-off command does not judge:
+flat timing across the hierarchy, core skew across the hierarchy, partition
+utilization and channel widths, the SLVT share and idle power. Each reads the
+final views, prints its figures and ends with one line, ``NAME: PASS ...`` or
+``NAME: FAIL ...``, and exits non-zero on a fail. A missing file, a tool
+session that stops or times out, a warning that the script does not expect
+and a figure that it cannot find all fail the check. ``make own-checks``
+(``scripts/checks.mk``) runs every check even after one has failed, and each
+check has its own target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Target
+     - Limit
+     - Limit variable
+   * - ``flat_timing``
+     - ``flat-timing``
+     - setup and hold slack not negative, both modes, SS and FF
+     -
+   * - ``core_skew``
+     - ``core-skew``
+     - 100 ps at SS and FF
+     - ``SKEW_LIMIT_PS``
+   * - ``floorplan_figures``
+     - ``floorplan-figures``
+     - partition utilization 54% within 2 points, channels at most 12 um
+     - ``UTILIZATION_TOLERANCE_PCT``, ``CHANNEL_LIMIT_UM``
+   * - ``slvt_share``
+     - ``slvt-share``
+     - 32% of cells at each level and for the chip
+     - ``SLVT_LIMIT_PCT``
+   * - ``idle_power``
+     - ``idle-power``
+     - 15% of the sustained workload's standard-cell power at SS
+     - ``IDLE_LIMIT_PCT``
+
+The limit variables exist to show a check failing. The limits themselves are
+the specification's.
+
+Inputs
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Variable
+     - Default
+   * - top netlist
+     - ``TOP_NETLIST``
+     - ``build/signoff/dpm_top/layout/final.v``
+   * - partition netlist
+     - ``PART_NETLIST``
+     - ``build/signoff/dpm_part/layout/final.v``
+   * - top parasitics
+     - ``TOP_PARASITICS``
+     - ``build/signoff/dpm_top/parasitics``
+   * - partition parasitics
+     - ``PART_PARASITICS``
+     - ``build/signoff/dpm_part/parasitics``
+   * - top database
+     - ``TOP_DATABASE``
+     - ``build/dpm_top/6_final.odb``
+   * - partition database
+     - ``PART_DATABASE``
+     - ``build/dpm_part/6_final.odb``
+
+Netlists and parasitics default to what the sign-off run extracts, so the
+flat checks see the same views as sign-off. A parasitics path that is a folder
+holds ``SS.spef``, ``FF.spef`` and ``TT.spef``. A single file, such as the
+flow's ``6_final.spef``, is then read at every corner. Results go to
+``build/checks`` (``CHECKS_DIR``).
+
+Flat timing and core skew
+=========================
+
+One ``sta`` session runs for each mode (``func``, ``shift``) and corner (SS,
+FF). It reads the standard-cell Liberty of the corner as the flow does (LVT,
+RVT and SLVT), the Liberty of the three SRAM shapes, both netlists, links
+``dpm_top``, reads the top's SPEF and the partition's SPEF once for each copy
+with ``read_spef -path u_partN``, then ``constraints/dpm_top_MODE.sdc`` with
+``clock_tree_built`` set and every clock propagated. Port budgets therefore
+count from the mean arrival over all registers of the chip. The partition's
+10% derate on ``fakeram7_128x64`` is added, since the top's SDC derates only
+its own macros. Every driver that has a load must carry parasitics.
+
+The kit's ICG gives its rising CLK to GCLK arc a condition on SE. In shift,
+case analysis makes that condition false and no rising edge passes a gate that
+``scan_mode`` holds open, so the session reads copies of the SEQ Liberty
+without the condition.
+
+``flat_timing`` fails on a negative setup or hold slack in any session.
+Recovery, removal and gating checks count with setup and hold.
+
+``core_skew`` uses the two functional sessions. At each corner it takes the
+late arrival of ``core_clk`` at the clock pin of every edge-triggered
+register of the top and of the four partitions. The skew is the largest minus
+the smallest of these latencies. Minimum, maximum and mean latency are printed
+for the chip and for each level. Clock gates and SRAM clock pins are not
+registers and are left out. A session is reused only while its inputs keep
+their size and time stamp.
+
+Floorplan figures
+=================
+
+Utilization is the area of standard cells, taps and macros over the core area
+of the final partition database. Fill and decap are left out, which is also
+how sign-off's ``utilisation_pct`` counts. The target sizes the core from the
+synthesized cells, and placement, the clock tree and repair add cells later.
+The check therefore allows 2 points either side, as the floorplan's own
+setting does, and prints how many points the added cells take.
+
+A channel is the space between a partition and another macro of the top whose
+extents overlap across it, with no third macro in that space. Partition to
+partition and partition to map strip channels are measured. Space between a
+partition and the die edge is not a channel.
+
+SLVT share
+==========
+
+Standard cells are counted by the suffix of their master in each final
+database. Well taps, fill and decap are left out. The chip counts four
+partitions and the top. A cell of no known flavour fails the check.
+
+Idle power
+==========
+
+Idle power is the standard-cell power averaged over core cycles 256 to 512
+after the last valid input sample. It is compared with the standard-cell
+power of the sustained workload over the 512 cycles (two groups) that end at
+that sample. Both windows come from the bench's ``workload`` run, which
+prints the idle window.
+
+Method:
+
+1. Cell models are written from the kit's Liberty by Yosys. The clock gates
+   have a state table and no function, so their model is a latch open while
+   CLK is low followed by an AND.
+2. Both final netlists get one sampling call for every 64 nets
+   (``scripts/net_activity.py``). Verilator builds the bench with them and a
+   counter (``scripts/net_activity.cpp``), which counts each net's
+   transitions and high time inside both windows. A value counts only once
+   simulation time has moved on, so steps within one instant are no
+   transition.
+3. A first run gives the windows. A second run counts. Both must pass the
+   bench and print the same idle window.
+4. For each window and corner, an ``sta`` session reads the netlists and
+   parasitics, takes only ``set_load`` and ``set_driving_cell`` from the
+   functional SDC and defines no clock, because OpenSTA would otherwise run a
+   clock at its full rate behind closed gates. Every connected cell pin and
+   every input port takes its rate and duty from the counts. The check fails
+   if any is missing, and if the timer caps any pin faster than once a
+   nanosecond, which happens where clock edges are slow.
+5. Standard-cell power is the total of ``report_power`` less its macro and
+   pad rows. The ratio is judged at SS, the corner of the targets, and
+   printed at TT.
+
+Limits of the method:
+
+- The simulation has no delays, so glitch power is left out, as in sign-off.
+- Activity comes from one run of one workload with one seed.
+- Nothing is propagated. Only the internal states of sequential cells come
+  from the timer's model.
+- Verilator's own trace is not used. With the top's nets traced it stopped
+  with an internal error (``V3Localize``) in the bench's clock processes.
+- Sign-off's power check keeps an activity file, but over its own window, and
+  at the top it simulates the partitions as RTL. It cannot give the two
+  windows of the whole chip, so it is not reused.
+- The gate-level build takes about 8 minutes and is kept while its sources
+  are unchanged.
+
+Clock slew
+==========
+
+The SDCs in ``constraints/`` set no limit on clock-path transitions
+(``set_max_transition -clock_path`` or any other), so no own clock slew check
+exists. Sign-off's ``clocks`` and ``electrical`` checks judge slew against the
+kit's and Liberty's limits.
+
+Trial runs
+==========
+
+The scripts were developed on the placed databases of both levels, with SPEF
+estimated from placement, and then on the routed partition with the top after
+its clock tree (no routing yet, SPEF estimated). These are not sign-off
+figures.
+
+Placed databases, no clock tree::
+
+    flat_timing: FAIL worst setup -10431.5 ps (func_SS), worst hold -10207.7 ps (func_SS)
+    core_skew: FAIL skew 15169.6 ps at SS, latency 745.9 to 15915.5 ps, mean 10981.9 ps (limit 100 ps)
+    floorplan_figures: FAIL partition utilization 54.9% (target 54 +-2), widest channel 12.74 um
+      u_part1 to u_map.u_map_ram0.u_macro (limit 12 um)
+    slvt_share: PASS dpm_part 6.4%, dpm_top 5.4%, chip 6.3% (limit 32%)
+    idle_power: FAIL ... 25285 pins lose their simulated rate
+
+The unbuffered clock net explains the timing, skew and power results. With
+ideal clocks the same flat session gave -249.6 ps, as the top's placement run
+did alone.
+
+Routed partition, top after its clock tree::
+
+    flat_timing: FAIL worst setup -346.2 ps (func_SS), worst hold -791.8 ps (shift_SS)
+    core_skew: FAIL skew 226.6 ps at SS, latency 732.0 to 958.6 ps, mean 842.1 ps (limit 100 ps)
+    floorplan_figures: FAIL partition utilization 59.3% (target 54 +-2), widest channel 12.31 um
+      u_part1 to u_map.u_map_ram0.u_macro (limit 12 um)
+    slvt_share: PASS dpm_part 7.3%, dpm_top 6.0%, chip 7.2% (limit 32%)
+    idle_power: PASS idle 10.866 mW of sustained 83.378 mW at SS, 13.0% (TT 9.5%, limit 15%)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - registers
+     - latency SS (ps)
+     - skew SS (ps)
+   * - top
+     - 4,582
+     - 732.0 to 958.6
+     - 226.6
+   * - each partition
+     - 7,970
+     - 802.6 to 899.1
+     - 83.3
+
+The top's own registers spread over 226.6 ps, while each partition stays at
+83.3 ps. Of the partition's 59.3% utilization, 6.0 points are cells that
+placement, the clock tree and repair added. The channel between the
+partitions and the first map strip is 12.31 um, wider than 12 um, because the
+top floorplan gives any spare width to the map controller channel.
+
+Failures on bad inputs
+======================
+
+Each script was seen to fail::
+
+    flat_timing        PART_PARASITICS at a missing file      FAIL no session gave slack figures
+    core_skew          top sign-off views not yet built       ERROR missing input build/signoff/dpm_top/layout/final.v
+    floorplan_figures  map strip moved 5 um east              widest channel 17.74 um (limit 13 um)
+    slvt_share         SLVT_LIMIT_PCT=6                       FAIL dpm_part 7.3%, dpm_top 6.0%, chip 7.2% (limit 6%)
+    idle_power         IDLE_LIMIT_PCT=10                      FAIL ... 13.0% (TT 9.5%, limit 10%)
+    idle_power         placed netlists, no clock tree         25285 pins lose their simulated rate
+
+The figures of the final views are still to be measured.
