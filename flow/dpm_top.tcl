@@ -19,7 +19,7 @@ set map_width 20.33
 set map_height 166.6
 set core_margin 2.16
 set partition_channel 4.05
-set map_channel 12.0
+set map_channel 11.5
 set map_gap 6.0
 set east_width 21.6
 set stack_height [expr {4 * $partition_height + 3 * $partition_channel}]

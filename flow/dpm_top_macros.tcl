@@ -26,24 +26,28 @@ proc snap {value step} {
   expr {round($value / $step) * $step}
 }
 
-# partition strips, u_part0 at the north end
-set partitions [macros_of $block dpm_part]
 set stack_height [expr {4 * $partition_height + 3 * $partition_channel}]
 set stack_bottom [snap [expr {($core_bottom + $core_top - $stack_height) / 2}] $row_height]
-set partition_left [snap [expr {$core_left + $distributor_width}] $site_width]
+
+# clutter map strips west of the east column, pins facing west
+# The strips are set from the east column, which then keeps the FIFO's halo on the strips' halo, and no
+# rows too short for the power grid are left.
+set map_left [snap [expr {$core_right - $east_width - 2 * $map_width - $map_gap}] $site_width]
+set left $map_left
+foreach name [macros_of $block fakeram7_2048x39] {
+  place_macro -macro_name $name -location [list $left $stack_bottom] -orientation $macro_orientation
+  set left [snap [expr {$left + $map_width + $map_gap}] $site_width]
+}
+
+# partition strips, u_part0 at the north end
+# The strips stand one map controller channel west of the map strips, so any extra width widens the
+# distributor column and the channel stays within its limit.
+set partitions [macros_of $block dpm_part]
+set partition_left [snap [expr {$map_left - $map_channel - $partition_width}] $site_width]
 foreach name $partitions {
   regexp {u_part(\d)} $name -> index
   set y [expr {$stack_bottom + (3 - $index) * ($partition_height + $partition_channel)}]
   place_macro -macro_name $name -location [list $partition_left $y] -orientation $macro_orientation
-}
-
-# clutter map strips east of the map controller channel, pins facing west
-# The strips are set from the east column, so any extra width widens the map controller channel. The east
-# column then keeps the FIFO's halo on the strips' halo, and no rows too short for the power grid are left.
-set map_left [snap [expr {$core_right - $east_width - 2 * $map_width - $map_gap}] $site_width]
-foreach name [macros_of $block fakeram7_2048x39] {
-  place_macro -macro_name $name -location [list $map_left $stack_bottom] -orientation $macro_orientation
-  set map_left [snap [expr {$map_left + $map_width + $map_gap}] $site_width]
 }
 
 # FIFO in the east column at mid-height, beside the m_axis_ pins
