@@ -105,8 +105,8 @@ Pins and layers
    * - south
      - ``scan_``
 
-The outline is a 3:2 rectangle, estimated at 306 by 204 um and fixed at RTL
-freeze. Signals route on M1 to M7 inside the block, and M8 and M9 carry its
+The outline is a 3:2 rectangle of 360.855 by 240.57 um (86,811
+um\ :sup:`2`), fixed at RTL freeze. Signals route on M1 to M7 inside the block, and M8 and M9 carry its
 power, so no chip routing may cross the block.
 
 The supply pins are ``VDD`` and ``VSS`` on the block's M9 straps. The chip

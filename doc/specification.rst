@@ -751,6 +751,39 @@ outline the cells and 11 macros fill about 50%.
 distributor column to the four partition clock pins, and one branch runs east
 through the middle channel to the map controller and the east column.
 
+Frozen outline
+--------------
+
+The outline is fixed at RTL freeze from the synthesized areas at
+``FFT_WIDTH`` = 16. A partition synthesizes to 46,820 cells and 7,046
+um\ :sup:`2` with its two macros. At 54% utilization the core needs 13,048
+um\ :sup:`2`, and 199 rows (53.73 um) hold the two macros with a row of
+margin, so the core is 264.06 um long and the strip is 265.14 by 54.81 um
+with its 0.54 um margins. The stack of four strips and three 4.05 um channels
+is 231.4 um, which with the 2.16 um core margins and one spare row above and
+below sets the height of the top at 240.57 um. The 3:2 ratio gives 360.855 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Width
+     - Height
+     - Area
+   * - ``dpm_part``
+     - 265.14 um
+     - 54.81 um
+     - 14,532 um\ :sup:`2`
+   * - ``dpm_top``
+     - 360.855 um
+     - 240.57 um
+     - 86,811 um\ :sup:`2`
+
+Beside the 265.14 um strips the width leaves 95.7 um for the core margins,
+the distributor column (10.8 um), the map controller channel, the two map
+strips (40.7 um with a 6 um gap) and the east column (21.6 um). The top's own cells (21,119 at synthesis, about 2,820
+um\ :sup:`2` besides its three macros) are well inside that room.
+
 Routing layers and power grid
 -----------------------------
 

@@ -90,7 +90,7 @@ dict for {name registers} $gates {
   for {set stage 0} {$stage < $stages} {incr stage} {
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [sta::find_pin $name/CLK] \
       -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] \
-      -buffer_name gate_delay_${name}_$stage -net_name gate_delay_${name}_$stage
+      -buffer_name gate_delay_${name}_$stage -net_name gate_clock_${name}_$stage
   }
   incr inserted $stages
   puts [format "%s: %d registers, %.1f ps early, %d buffers" $name [llength $registers] [expr {$shortfall * 1e12}] $stages]

@@ -89,8 +89,127 @@ left unbuffered, and sizing the gate after the tree did not happen because
 repair_design leaves clock nets alone. Both are for an ECO stage on the
 routed database, which has not been written yet.
 
+Top
+===
+
+route-top-a
+-----------
+
+The clean-checkout run went on to the top (commit 7d031a6), built on the
+views of route-part-b. The flow's own logs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - synthesis
+     - 21,119 cells
+   * - placement (setup repair, ideal clocks)
+     - WNS -400 ps, TNS -7.6 ns, worst from u_core_rst_sync.sync_q to u_dist.hold_q
+   * - clock tree and repair
+     - 151 delay buffers from the tree builder, 5,334 hold buffers; setup -592 ps, TNS -16.0 ns over 233 endpoints
+   * - global route
+     - no overflow, 11.9% of the routing resource, 388 mm of wire
+   * - detailed route
+     - 16,336, 6,102, 5,676 and 3,065 violations after iterations 0 to 3, about 80 minutes, not converged
+
+The placed top's worst paths ran from the core reset synchronizer through
+the reset term of the distributor's wake registers, crossing the die three
+times between the west column and the map controller::
+
+   -399.97 u_core_rst_sync.sync_q$_DFF_PN0_ -> u_dist.hold_q[0]$_SDFF_PN0_
+
+The wake registers now take no reset (commit 0217378).
+
+The tree builder puts the partitions, the SRAMs and the top's 104 clock gates
+on one macro tree, and delays the register tree by the partitions' insertion
+delay (about 440 ps at SS) with 151 buffers. Three ways of treating the
+clock gates were tried on the placed top after its tree (the flow's own
+figures, with the flow SDC):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock gates
+     - Setup
+     - Hold after repair
+   * - stock tree
+     - -566 ps, 309 endpoints
+     - repair stopped at the buffer allowance (RSZ-0060)
+   * - moved to the register tree's leaves
+     - -719 ps, 57 endpoints
+     - -349 ps, moment unit registers 350 ps late
+   * - buffers ahead of each gate to the ungated registers' latency
+     - -604 ps, 144 endpoints
+     - +10 ps
+
+The stock tree left the gated registers 10 to 75 ps early against the
+ungated ones. The flow now inserts buffers ahead of the gates (99 on the top
+of commit 0509b9d), which is not in route-top-a. The worst paths of all three
+trials are the resets reaching clock-gate enables and reg_ack through the
+reset bypass that only scan_mode = 1 selects, which the flow SDC still times
+while scan_mode is free. Sign-off holds scan_mode at 0 and does not see them.
+
+Sign-off on the global-route database
+-------------------------------------
+
+Without a routed top, ``signoff run`` was made on the global-route database
+(``-D layout=5_1_grt``). Bench, design, size, coverage, mutants, equivalence,
+the RTL match, crossings, placement, macros and antennas pass. The layout
+and timing checks cannot run without routed nets::
+
+   error run: extraction found no routed net; see build/signoff/dpm_top_grt/parasitics/SS.log
+
+Two findings stand apart from routing. The top's write data bits 31 to 16
+are read by no register, which is now listed under ``[[allow]]`` with its
+reason. The top's gate-level bench, in which the partitions run as RTL,
+stops on the first edge from random and all-ones starts::
+
+   %Error: dpm_dwell_ctrl.sv:90: Assertion failed in dpm_tb.dut.u_u_part2.u_dwell: sample captured during a flush
+
+The partitions' reset comes from a top register that starts at 1, so the
+assertion checks the partition's random state before any reset has reached
+it. It needs a guard that knows a reset has been seen.
+
+Estimates at global route
+-------------------------
+
+The own checks ran on the routed partitions and the top's global-route
+netlist with placement parasitics (run flat-a), so the top's figures are
+estimates:
+
+.. code-block:: text
+
+   flat_timing: FAIL worst setup -474.3 ps (func_SS), worst hold -751.4 ps (shift_SS)
+   core_skew: FAIL skew 228.0 ps at SS, latency 712.2 to 940.1 ps, mean 869.7 ps (limit 100 ps)
+   floorplan_figures: FAIL partition utilization 59.4% (target 54 +-2), widest channel 12.31 um u_part1 to u_map.u_map_ram0.u_macro (limit 12 um)
+   slvt_share: PASS dpm_part 7.3%, dpm_top 6.6%, chip 7.2% (limit 32%)
+   scan_shift: PASS 19 chains
+
+The shift-mode hold miss is a removal check from ``reg_rst_n``, which the
+shift SDC times as data on ``reg_clk``, into the core-domain synchronizer
+``u_crossing_rst_sync`` against ``core_clk``. The setup miss is the reset
+path into the wake registers, which the frozen RTL removes.
+
+Second pass, up to the clock tree
+---------------------------------
+
+The frozen RTL with the gate delays and the wider distributor column was
+placed and given its tree in the working tree (cts-top-b). Placement ended at
+-227.6 ps, now on the partitions' ``scan_out`` ports to the south-edge pins,
+with the reset path into the wake registers gone. After the tree the flow
+reported -576 ps (TNS -9.8 ns over 113 endpoints, against -16.0 ns over 233
+in route-top-a), worst again on reset bypass paths that sign-off does not
+time. This run found that the gate delay buffers and their nets shared a
+name, which stops the netlist reader of the sign-off command; the names now
+differ. It was not routed.
+
 Not checked
 ===========
 
-The partition's abstract at the top and the top's own results are in the
-top section, written once its run ends.
+The top has no routed database, GDS, SPEF or final netlist, so DRC, LVS,
+IR, power, extracted timing and the top's record row are open. No ECO stage
+exists yet for the partition's two misses. The trunk along the distributor
+column that the plan describes is not built; the stock tree builder makes the
+top's tree.

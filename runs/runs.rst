@@ -4,10 +4,12 @@ Run log
 
 Figures at placement are at SS with ideal clocks, scan flops swapped in, clock
 gates mapped, 5% OCV (10% on the SRAMs) and 30 ps setup uncertainty, before
-any timing repair. TNS is that of the functional paths; the flow's own SDC
+any timing repair up to place-top-c and after setup repair from place-w16-f on. TNS is that of the functional paths; the flow's own SDC
 leaves ``scan_en`` free, and the paths from it are left out. Area is the
-cell area of the synthesized netlist including the macros' Liberty area. Overflow and DRC counts need global and
-detailed routing, which no run has reached yet.
+cell area of the synthesized netlist including the macros' Liberty area. After the clock tree the
+figures are the flow's own with propagated clocks. For routed runs they are the sign-off command's
+(setup at SS, hold at FF, extracted parasitics), and area is that of the placed cells without fill,
+plus the macros. Overflow is global routing's, DRC the sign-off deck's markers beyond a stock block's.
 
 .. list-table::
    :header-rows: 1
@@ -121,9 +123,118 @@ detailed routing, which no run has reached yet.
      - 
      - 
      - 10,278
+   * - place-w16-f
+     - dpm_part
+     - placement with setup repair, root gate anchored
+     - +2.9
+     - 0
+     - -11
+     - 
+     - 
+     - 7,705
+   * - cts-part-a
+     - dpm_part
+     - clock tree and global route (trial, previous write pass)
+     - -31.2 (tree), -55.7 (global route)
+     - -0.09
+     - +10
+     - 0
+     - 
+     - 
+   * - place-top-d
+     - dpm_top
+     - placement with setup repair
+     - -54.2
+     - -0.68
+     - 
+     - 
+     - 
+     - 10,296
+   * - place-top-e
+     - dpm_top
+     - placement, table read from a local beat copy
+     - -169.6
+     - -0.95
+     - 
+     - 
+     - 
+     - 
+   * - place-top-f
+     - dpm_top
+     - placement, core reset synchronizer anchored west
+     - -22.6
+     - -0.43
+     - 
+     - 
+     - 
+     - 
+   * - place-top-g
+     - dpm_top
+     - placement, scan_mode free, reset bounds to the forced outputs
+     - -92.7
+     - -0.10
+     - 
+     - 
+     - 
+     - 
+   * - route-part-a
+     - dpm_part
+     - routed, GDS, whole sign-off
+     - +11.5
+     - 0
+     - -14.4
+     - 0
+     - 0
+     - 8,368
+   * - cts-top-a
+     - dpm_top
+     - clock tree trials: stock, sinks moved, gates delayed
+     - -566 / -719 / -604
+     - 
+     - -1.3 / -349 / +10
+     - 
+     - 
+     - 
+   * - route-part-b
+     - dpm_part
+     - routed from a clean checkout, GDS, whole sign-off
+     - -9.3
+     - -0.017
+     - +1.9
+     - 0
+     - 0
+     - 8,389
+   * - route-top-a
+     - dpm_top
+     - clean checkout: placement, clock tree, global route; detailed route not converged
+     - -400 (placement), -592 (tree)
+     - -16.0 (tree)
+     - +10 (tree)
+     - 0
+     - 3,065 router violations
+     - 69,771
+   * - cts-top-b
+     - dpm_top
+     - frozen RTL, gate delays, placement and clock tree
+     - -227.6 (placement), -576 (tree)
+     - -9.8 (tree)
+     - +10 (tree)
+     - 
+     - 
+     - 
+   * - flat-a
+     - both
+     - own checks on the routed partitions and the top at global route, estimated
+     - -474
+     - 
+     - -751 (shift)
+     - 
+     - 
+     - 
 
 Records: `first synthesis and width <part_synthesis.rst>`_, `first
 placements <placement.rst>`_, `late dwell tag <dwell_tag.rst>`_, `checks
 seen to fail <check_faults.rst>`_, `mutant survivors <mutants.rst>`_,
 `timing closure at placement <timing.rst>`_, `top channels and
-placement checks <top_floorplan.rst>`_.
+placement checks <top_floorplan.rst>`_, `clock trees, routing and GDS
+<routing.rst>`_, `own checks <own_checks.rst>`_.

@@ -77,3 +77,9 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops and chains are stitched after synthesis; the RTL ties the top's own scan outputs low"
+
+# register port
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "every writable register is at most 16 bits wide, so the upper half of the write data is not used (register map, interface specification)"
