@@ -248,3 +248,23 @@ Each script was seen to fail::
     idle_power         placed netlists, no clock tree         25285 pins lose their simulated rate
 
 The figures of the final views are still to be measured.
+
+Results
+=======
+
+The checks ran on the routed partitions of route-part-b (their sign-off
+netlist and SPEF) and on the top's global-route netlist of route-top-a with
+parasitics estimated from placement (runs flat-a and idle-a), because the
+top's detailed routing did not converge. The top's figures are estimates.
+
+.. code-block:: text
+
+   flat_timing: FAIL worst setup -474.3 ps (func_SS), worst hold -751.4 ps (shift_SS)
+   core_skew: FAIL skew 228.0 ps at SS, latency 712.2 to 940.1 ps, mean 869.7 ps (limit 100 ps)
+   floorplan_figures: FAIL partition utilization 59.4% (target 54 +-2), widest channel 12.31 um u_part1 to u_map.u_map_ram0.u_macro (limit 12 um)
+   slvt_share: PASS dpm_part 7.3%, dpm_top 6.6%, chip 7.2% (limit 32%)
+   idle_power: PASS idle 11.574 mW of sustained 84.834 mW at SS, 13.6% (TT 10.0%, limit 15%)
+
+The scan shift simulation passed on the partition's final netlist (four
+chains of 1,992 flops) and on the top's global-route netlist with the
+partitions' final netlists (19 chains).

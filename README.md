@@ -47,7 +47,7 @@ registers.
 | Partition utilization | 54% | 54.0% at the floorplan, 59.4% routed (hold buffers, tree) | route-part-b |
 | Partition channels | at most 12 um | 4.05 um between partitions, 12.31 um to the map strips (11.5 um in the frozen floorplan, not built) | route-top-a |
 | SLVT share | at most 32% of cells | partition 7.3%, top 6.6%, chip 7.2% | flat-a |
-| Idle power | at most 15% of full load, standard cells | 13.0% at SS (9.5% at TT), estimated on the top after its tree | idle-a |
+| Idle power | at most 15% of full load, standard cells | 13.6% at SS (10.0% at TT), estimated on the top at global route | idle-a |
 | Throughput, block | at most 64 cycles per gate | 64 | bench `workload` |
 | Throughput, partition | at most 256 cycles per gate | 256 | bench `workload` |
 | Partition cells | 27,000 planned | 46,820 at synthesis (FFT_WIDTH 16), 53,213 placed | route-part-b |
