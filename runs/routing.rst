@@ -112,7 +112,7 @@ views of route-part-b. The flow's own logs:
    * - global route
      - no overflow, 11.9% of the routing resource, 388 mm of wire
    * - detailed route
-     - 16,336, 6,102, 5,676 and 3,065 violations after iterations 0 to 3, about 80 minutes, not converged
+     - 16,336, 6,102, 5,676, 3,065, 2,433 and 2,183 violations after iterations 0 to 5, about 100 minutes, not converged
 
 The placed top's worst paths ran from the core reset synchronizer through
 the reset term of the distributor's wake registers, crossing the die three
@@ -150,6 +150,21 @@ of commit 0509b9d), which is not in route-top-a. The worst paths of all three
 trials are the resets reaching clock-gate enables and reg_ack through the
 reset bypass that only scan_mode = 1 selects, which the flow SDC still times
 while scan_mode is free. Sign-off holds scan_mode at 0 and does not see them.
+
+The report written after iteration 5 places every one of the 2,183
+violations in one box, x 290 to 330 um and y 170 to 210 um, which is the
+area above the map strips where the placement seeds put the window tables
+and coefficient registers (about 2,100 flops and their read multiplexers)
+beside the register block. Global routing saw no overflow there, so the
+hotspot is one of pin access and local wiring, mostly on M4 (947), M2 (638)
+and M3 (360)::
+
+   violation type: Short
+        srcs: net:_08422_ net:clknet_leaf_13_core_clk_regs
+        bbox = (309.7930, 173.8260) - (309.8390, 173.8440) on Layer M2
+
+The next run spreads the tables over a larger seed area at a lower density,
+or pads the cells there.
 
 Sign-off on the global-route database
 -------------------------------------

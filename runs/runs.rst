@@ -211,7 +211,7 @@ plus the macros. Overflow is global routing's, DRC the sign-off deck's markers b
      - -16.0 (tree)
      - +10 (tree)
      - 0
-     - 3,065 router violations
+     - 2,183 router violations
      - 69,771
    * - cts-top-b
      - dpm_top

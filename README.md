@@ -20,8 +20,8 @@ FIFO.
 The design is not signed off. The partition is routed to GDS by `make` and has
 been through the whole `signoff run`, with two small misses. The top is built
 through global routing; its detailed routing did not converge in the first
-pass (3,065 violations after four iterations), so its sign-off run was made on
-the global-route database. Every miss is listed in `signoff/pending` with its
+pass (2,183 violations after six iterations, all in the window tables above the
+map strips), so its sign-off run was made on the global-route database. Every miss is listed in `signoff/pending` with its
 figure and cause.
 
 RTL freeze: commit 0217378. The outline is 360.855 by 240.57 um (3:2, 86,811
@@ -54,7 +54,7 @@ registers.
 | Top cells | 14,000 planned | 21,119 at synthesis, 28,133 after the tree and hold repair | route-top-a |
 | RTL line and branch coverage | 90% each | partition 99.3% and 99.3%, top 99.1% and 98.2% | `signoff --only coverage` |
 | Mutants caught | 85% of 30, 70% of 20 in control | partition 28 of 30 and 18 of 20, top 28 of 30 and 15 of 20 (93% and 75%) | `signoff --only mutants`, runs/mutants.rst |
-| Scan shift through every chain | all chains | 4 of 4 in the partition, 19 of 19 at the top (netlist at global route) | scan-a |
+| Scan shift through every chain | all chains | 4 of 4 in the partition, 19 of 19 at the top (netlist at global route) | route-part-b, flat-a |
 
 Runs are listed in runs/runs.rst, and the routed runs are described in
 runs/routing.rst. Figures that involve the SRAMs rest on their typical-only
