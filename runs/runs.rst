@@ -247,3 +247,8 @@ seen to fail <check_faults.rst>`_, `mutant survivors <mutants.rst>`_,
 `timing closure at placement <timing.rst>`_, `top channels and
 placement checks <top_floorplan.rst>`_, `clock trees, routing and GDS
 <routing.rst>`_, `own checks <own_checks.rst>`_.
+
+``signoff.csv`` is written by ``signoff run signoff/dpm_part.toml --record``
+(run route-part-b), and the pictures by ``make pictures-routed`` (partition,
+route-part-b) and by ``scripts/layout_picture.py`` on the top's global-route
+DEF (route-top-a).
