@@ -110,8 +110,11 @@ foreach inst $movable {
 global_route -start_incremental
 
 # slow clock pins
-# Over-limit register clock pins within 20 um of each other on one net are grouped, and each group gets
-# a clock buffer of its own at its centroid.
+# Over-limit register clock pins within 20 um of each other on one net are grouped. Each group gets a copy
+# of the tree buffer that drives its net, fed from that buffer's own input and placed at the group's
+# centroid, so that its registers keep the number of stages of the rest of the tree. A buffer after the
+# driver instead delayed them 56 ps past the mean at the port registers (route-part-d). A net that no
+# buffer drives gets a buffer after its driver, as before.
 set micron [expr {double([$block getDbUnitsPerMicron])}]
 set slow_pins {}
 foreach entry [clock_pin_slews] {
@@ -121,6 +124,14 @@ foreach entry [clock_pin_slews] {
 }
 set clock_buffer BUFx8_ASAP7_75t_L
 set clock_buffers 0
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
 dict for {net_name pins} $slow_pins {
   set groups {}
   foreach pin $pins {
@@ -143,6 +154,17 @@ dict for {net_name pins} $slow_pins {
     }
     set groups [linsert $rest 0 [linsert $joined 0 [list $x $y $pin]]]
   }
+  set db_net [$block findNet $net_name]
+  set driver [net_driver $db_net]
+  set driver_master ""
+  set driver_input ""
+  if {$driver ne ""} {
+    set driver_inst [$driver getInst]
+    if {[regexp {^BUF} [[$driver_inst getMaster] getName]]} {
+      set driver_master [$driver_inst getMaster]
+      set driver_input [[$driver_inst findITerm A] getNet]
+    }
+  }
   foreach group $groups {
     set sum_x 0
     set sum_y 0
@@ -155,12 +177,29 @@ dict for {net_name pins} $slow_pins {
     }
     set count [llength $group]
     set location [list [expr {$sum_x / $count / $micron}] [expr {$sum_y / $count / $micron}]]
-    insert_buffer -buffer_cell $clock_buffer -net [get_nets $net_name] -load_pins $loads \
-      -location $location -buffer_name eco_clkbuf -net_name eco_clknet
-    puts [format "clock buffer for %d pins of %s at %.1f %.1f um" $count $net_name {*}$location]
+    if {$driver_master ne "" && $driver_input ne "NULL"} {
+      # The copy is made as a buffer after the driver, through the resizer so that its new net gets
+      # parasitics, and its input is then moved to the driver's own input.
+      insert_buffer -buffer_cell [$driver_master getName] -net [get_nets $net_name] -load_pins $loads \
+        -location $location -buffer_name eco_clkcopy -net_name eco_clkcopynet
+      set copy [[net_driver [[sta::sta_to_db_pin [lindex $loads 0]] getNet]] getInst]
+      set copy_input [$copy findITerm A]
+      $copy_input disconnect
+      $copy_input connect $driver_input
+      puts [format "copy %s of %s for %d pins of %s at %.1f %.1f um" [$copy getName] [$driver_inst getName] \
+        $count $net_name {*}$location]
+    } else {
+      insert_buffer -buffer_cell $clock_buffer -net [get_nets $net_name] -load_pins $loads \
+        -location $location -buffer_name eco_clkbuf -net_name eco_clknet
+      puts [format "clock buffer for %d pins of %s at %.1f %.1f um" $count $net_name {*}$location]
+    }
     incr clock_buffers
   }
 }
+
+# slew, capacitance and fanout
+# The top's routed database kept 37 data pins over the slew limit on long nets (route-top-e).
+repair_design
 
 # setup and hold repair
 # Sign-off loads one corner at a time, so the SDC can take another register as the mean clock arrival
