@@ -6,18 +6,90 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
-# clock gates delayed to the registers' latency
-# The tree builder puts the clock gates on the macro tree with the partitions, and delays the register
-# tree by the partitions' insertion delay. The gated registers then clock some 150 ps ahead of the rest
-# and the enables miss their gating checks, so each gate gets a chain of buffers ahead of its clock pin
-# that brings the mean latency of its registers to that of the ungated ones at the slow corner.
+# the partitions' insertion delay, the midpoint of the rising clock tree paths in the slow timing view
+set view [open $::env(DPM_BLOCK_SLOW_LIBS)]
+set text [read $view]
+close $view
+foreach type {min max} {
+  set pattern [string map [list TYPE $type] {TYPE_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.eE]+)"\)}]
+  if {![regexp $pattern $text -> value]} {
+    error "no ${type}_clock_tree_path in $::env(DPM_BLOCK_SLOW_LIBS)"
+  }
+  dict set tree_path $type [expr {$value * 1e-12}]
+}
+set insertion [expr {([dict get $tree_path min] + [dict get $tree_path max]) / 2}]
+if {![regexp {cell\s*\(\s*"?(\w+)"?\s*\)} $text -> partition]} {
+  error "no cell in $::env(DPM_BLOCK_SLOW_LIBS)"
+}
+
+# trunk to the partitions
+# The plan's trunk runs along the distributor column from the core_clk pin to the four partitions' clock pins:
+# a root buffer beside the port, one branch buffer between each pair of partitions and one buffer beside each
+# partition's pin, so that no wire is longer than about 60 um.
 set block [ord::get_db_block]
-set latency {}
-dict for {clock pins} [::clock_arrival::latencies] {
-  dict for {pin corners} $pins {
-    dict set latency [[[sta::sta_to_db_pin $pin] getInst] getName] [list $clock [dict get $corners slow]]
+set micron [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set trunk_x [expr {([$core xMin] / double($micron)) + 3.0}]
+set port_net [[$block findBTerm core_clk] getNet]
+set top_loads {}
+foreach iterm [$port_net getITerms] {
+  lappend top_loads [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+proc trunk_buffer {name x y input} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_L] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  $inst setLocation [expr {round($x * $micron)}] [expr {round($y * $micron)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  return $net
+}
+set pins {}
+foreach entry $::dpm_partition_clock_pins {
+  lassign $entry name net_name
+  if {$net_name ne [$port_net getName]} {
+    error "$name/core_clk was on $net_name, not on the core_clk port's net"
+  }
+  set iterm [[$block findInst $name] findITerm core_clk]
+  set box [$iterm getBBox]
+  lappend pins [list [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}] $name $iterm]
+}
+set pins [lsort -real -index 0 $pins]
+set port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set root_y [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $micron}]
+set root_net [trunk_buffer partition_trunk_root $trunk_x $root_y $port_net]
+foreach {side members} [list south [lrange $pins 0 1] north [lrange $pins 2 3]] {
+  set branch_y [expr {([lindex $members 0 0] + [lindex $members 1 0]) / 2.0}]
+  set branch_net [trunk_buffer partition_trunk_$side $trunk_x $branch_y $root_net]
+  foreach member $members {
+    lassign $member y name iterm
+    set pin_net [trunk_buffer partition_trunk_$name [expr {$trunk_x + 3.0}] $y $branch_net]
+    $iterm connect $pin_net
+    puts [format "trunk: %s/core_clk at y %.1f um from branch %s at y %.1f um" $name $y $side $branch_y]
   }
 }
+detailed_placement
+estimate_parasitics -placement
+
+# clock gates delayed to the registers' latency
+# The tree builder puts the clock gates on its macro tree, whose branches it balances only coarsely against
+# the register tree. Gated registers that clock ahead of the rest make the enables miss their gating checks,
+# so each gate gets a chain of buffers ahead of its clock pin that brings the mean latency of its registers
+# to that of the ungated ones at the slow corner.
+set block [ord::get_db_block]
+proc core_latencies {} {
+  set result {}
+  dict for {clock pins} [::clock_arrival::latencies] {
+    dict for {pin corners} $pins {
+      dict set result [[[sta::sta_to_db_pin $pin] getInst] getName] [list $clock [dict get $corners slow]]
+    }
+  }
+  return $result
+}
+set latency [core_latencies]
 
 proc gate_registers {gate latency} {
   set registers {}
@@ -137,45 +209,78 @@ foreach entry [lsort -integer -index 0 $depth] {
 }
 puts "$inserted delay buffers ahead of [dict size $gates] clock gates"
 
-# partitions delayed to the registers' latency
-# A partition's registers clock at its pin's latency plus its own insertion delay, the midpoint of the rising
-# clock tree paths in its slow timing view. The tree builder left them some 50 ps ahead of the top's
-# ungated registers (route-top-d), so each partition pin gets buffers ahead of it in the same way.
-set view [open $::env(DPM_BLOCK_SLOW_LIBS)]
-set text [read $view]
-close $view
-foreach type {min max} {
-  set pattern [string map [list TYPE $type] {TYPE_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.eE]+)"\)}]
-  if {![regexp $pattern $text -> value]} {
-    error "no ${type}_clock_tree_path in $::env(DPM_BLOCK_SLOW_LIBS)"
+# partitions and the top's tree brought together
+# A partition's registers clock at its pin's latency plus its own insertion delay. Whichever side is early
+# then gets one shared chain: ahead of the trunk's root when the partitions are, or ahead of everything the
+# tree builder made when the top's registers are, so that all paths inside either side share it. A
+# partition still early after that gets buffers ahead of its own pin.
+proc partition_arrivals {insertion partition} {
+  set block [ord::get_db_block]
+  set arrivals {}
+  dict for {clock pins} [::clock_arrival::latencies] {
+    dict for {pin corners} $pins {
+      set inst [[sta::sta_to_db_pin $pin] getInst]
+      if {[[$inst getMaster] getName] ne $partition} continue
+      dict set arrivals [$inst getName] [list $clock [expr {[dict get $corners slow] + $insertion}]]
+    }
   }
-  dict set tree_path $type [expr {$value * 1e-12}]
+  return $arrivals
 }
-set insertion [expr {([dict get $tree_path min] + [dict get $tree_path max]) / 2}]
-if {![regexp {cell\s*\(\s*"?(\w+)"?\s*\)} $text -> partition]} {
-  error "no cell in $::env(DPM_BLOCK_SLOW_LIBS)"
+set arrivals [partition_arrivals $insertion $partition]
+if {[dict size $arrivals] != 4} {
+  error "found [dict size $arrivals] partitions on the clock, not 4"
+}
+set sum 0.0
+dict for {name entry} $arrivals {
+  set sum [expr {$sum + [lindex $entry 1]}]
+}
+set shortfall [expr {[dict get $target core_clk] - $sum / 4}]
+set stages [expr {min(30, int(round(abs($shortfall) / $stage_delay)))}]
+if {$shortfall > 0} {
+  set shared_loads [list [sta::find_pin partition_trunk_root/A]]
+  set side partitions
+} else {
+  set shared_loads $top_loads
+  set side "the top's tree"
+}
+for {set stage 0} {$stage < $stages} {incr stage} {
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $shared_loads \
+    -location [list [expr {$trunk_x + 1.5}] [expr {$root_y + 2.0}]] \
+    -buffer_name shared_delay_$stage -net_name shared_clock_$stage
+}
+puts [format "top's registers at %.1f ps, partitions' at %.1f ps: %d shared buffers ahead of %s" \
+  [expr {[dict get $target core_clk] * 1e12}] [expr {$sum / 4 * 1e12}] $stages $side]
+detailed_placement
+estimate_parasitics -placement
+set latency [core_latencies]
+set totals {}
+dict for {name entry} $latency {
+  if {[dict exists $gated $name] || [[[$block findInst $name] getMaster] isBlock]} continue
+  lassign $entry clock delay
+  dict lappend totals $clock $delay
+}
+dict for {clock delays} $totals {
+  dict set target $clock [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$delays]] / [llength $delays]}]
 }
 set block_buffers 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $partition || ![dict exists $latency [$inst getName]]} continue
-  lassign [dict get $latency [$inst getName]] clock arrival
-  set shortfall [expr {[dict get $target $clock] - $arrival - $insertion}]
+dict for {name entry} [partition_arrivals $insertion $partition] {
+  lassign $entry clock arrival
+  set shortfall [expr {[dict get $target $clock] - $arrival}]
   set stages [expr {max(0, min(20, int(round($shortfall / $stage_delay))))}]
-  set pin [sta::find_pin [$inst getName]/$clock]
+  set pin [sta::find_pin $name/$clock]
   if {$pin eq "NULL" || $pin eq ""} {
-    error "[$inst getName] has no pin $clock"
+    error "$name has no pin $clock"
   }
-  set clock_pin [$inst findITerm $clock]
-  set box [$clock_pin getBBox]
+  set box [[[$block findInst $name] findITerm $clock] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
   for {set stage 0} {$stage < $stages} {incr stage} {
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pin -location [list [expr {$x - 1.0}] $y] \
-      -buffer_name block_delay_[$inst getName]_$stage -net_name block_clock_[$inst getName]_$stage
+      -buffer_name block_delay_${name}_$stage -net_name block_clock_${name}_$stage
   }
   incr block_buffers $stages
-  puts [format "%s: registers at %.1f ps, %.1f ps early, %d buffers" [$inst getName] \
-    [expr {($arrival + $insertion) * 1e12}] [expr {$shortfall * 1e12}] $stages]
+  puts [format "%s: registers at %.1f ps, %.1f ps early, %d buffers" $name [expr {$arrival * 1e12}] \
+    [expr {$shortfall * 1e12}] $stages]
 }
 puts "$block_buffers delay buffers ahead of the partitions"
 detailed_placement

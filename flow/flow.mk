@@ -19,7 +19,7 @@ flow_stage = mkdir -p build/$(1)/logs && \
 
 .PHONY: platform synth-part floorplan-part place-part abstract-part synth-top floorplan-top place-top
 .PHONY: early-part early-top early check-floorplan check-floorplan-top pictures pictures-routed FORCE
-.PHONY: stitch-part cts-part route-part eco-part final-part stitch-top cts-top route-top final-top
+.PHONY: stitch-part cts-part route-part eco-part final-part stitch-top cts-top route-top eco-top final-top
 
 # content stamps
 # A stage depends on a stamp of its inputs, which is rewritten only when their sha256 changes, so a touch or
@@ -158,15 +158,15 @@ build/%/5_eco.inputs.sha: FORCE build/%/5_route.odb build/%/flow.sdc flow/eco.tc
 build/%/5_eco.odb: build/%/5_eco.inputs.sha
 	$(call flow_stage,$*,flow/eco.tcl,5_eco)
 
-# The top takes its routed database as it is, because the stage routes every net again, which takes about an
-# hour there.
+# Both levels finish from the ECO's database. At the top the stage routes every net again, which takes about
+# an hour there.
 FINAL_SOURCE_dpm_part := 5_eco
-FINAL_SOURCE_dpm_top := 5_route
+FINAL_SOURCE_dpm_top := 5_eco
 
 build/dpm_part/6_final.inputs.sha: FORCE build/dpm_part/5_eco.odb
 	$(inputs_stamp)
 
-build/dpm_top/6_final.inputs.sha: FORCE build/dpm_top/5_route.odb
+build/dpm_top/6_final.inputs.sha: FORCE build/dpm_top/5_eco.odb
 	$(inputs_stamp)
 
 build/%/6_final.odb: build/%/6_final.inputs.sha
@@ -217,18 +217,20 @@ build/dpm_top/3_place.inputs.sha: $(PART_ABSTRACT)/dpm_part_slow.lib $(PART_ABST
 floorplan-top: build/dpm_top/2_4_pdn.odb
 place-top: build/dpm_top/3_place.odb
 build/dpm_top/4_cts.inputs.sha: $(PART_ABSTRACT)/dpm_part_slow.lib $(PART_ABSTRACT)/dpm_part_fast.lib \
-  flow/dpm_top_post_cts.tcl
+  flow/dpm_top_pre_cts.tcl flow/dpm_top_post_cts.tcl
 
-# The top's own hook after the clock tree delays the clock gates and the partitions to the registers'
-# latency and repairs hold with a larger buffer allowance. With the chains regrouped by clock leaf the
-# hook's hold repair takes about 3,000 buffers, and the repair after global routing, which the top
-# skipped while it needed 7,000, runs again: without it the routed top missed hold at FF on 424
-# endpoints and kept a 500 ps long-wire buffer (route-top-d).
-BACKEND_VARS_dpm_top := POST_CTS_TCL=$(CURDIR)/flow/dpm_top_post_cts.tcl
+# The top's own hooks take the partitions' clock pins off the tree builder's net and feed them from a trunk
+# along the distributor column, delay the clock gates and then whichever of the partitions and the top's tree
+# is early by one shared chain, and repair hold with a larger buffer allowance. With the chains regrouped by
+# clock leaf the hook's hold repair takes about 2,700 buffers, and the repair after global routing runs
+# again: without it the routed top missed hold at FF on 424 endpoints and kept a 500 ps long-wire buffer
+# (route-top-d).
+BACKEND_VARS_dpm_top := PRE_CTS_TCL=$(CURDIR)/flow/dpm_top_pre_cts.tcl POST_CTS_TCL=$(CURDIR)/flow/dpm_top_post_cts.tcl
 build/dpm_top/6_final.inputs.sha: build/dpm_part/6_final.gds
 stitch-top: build/dpm_top/3_stitch.odb
 cts-top: build/dpm_top/4_cts.odb
 route-top: build/dpm_top/5_route.odb
+eco-top: build/dpm_top/5_eco.odb
 final-top: build/dpm_top/6_final.odb
 
 # early sign-off of constraints and taps
