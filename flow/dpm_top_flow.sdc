@@ -17,6 +17,10 @@ set_input_delay {*}$reg_outside -min -30 [concat $register_inputs $reg_chain_in]
 set_multicycle_path -setup 4 -from [get_ports scan_mode]
 set_multicycle_path -hold 3 -from [get_ports scan_mode]
 set_max_delay 3636 -from [get_ports scan_mode] -to [get_clocks reg_clk]
+# Through the reset bypass scan_mode also reaches the outputs that the resets force low, where the bound
+# above left -880 ps against reg_ack's 2.5 ns output budget, a path that both sign-off modes hold constant
+# and that repair chased ahead of every real one (route-top-e). The flow leaves it untimed.
+set_false_path -from [get_ports scan_mode] -to [all_outputs]
 set_false_path -from [get_ports {core_rst_n reg_rst_n}] -to [all_registers -data_pins]
 # The bypass also takes the resets to s_axis_tready, m_axis_tvalid and reg_ack, which they force low. Those
 # bounds add the output budget back, so that one core period stays for the path inside the block.
