@@ -807,9 +807,14 @@ Routing layers and power grid
 Partitions route signals on M1 to M6 and the top on M1 to M7. M8 and M9 carry
 only power. A partition's grid has M1 and M2 rails with M5 and M6 straps, and
 its supply pins are its M6 straps. The top adds M7 straps over the whole die,
-which land on the partitions' M6 pins, and M8 and M9 straps. The supply is fed
-from bumps on M9 at a 50 um pitch for each rail, about 24 bumps per rail over
-the outline. These bump locations are the power sources for the IR analysis.
+which land on the partitions' M6 pins, and M8 and M9 straps: M7 on a 5.4 um
+pitch, M8 on 8.4 um and M9 on 25 um for each rail. The supply is fed from bumps
+on M9 at a 50 um pitch for each rail, each rail's bumps on a 50 by 50 um grid
+with the VDD grid offset by 25 um in x and y, which gives 35 VSS and 28 VDD
+bumps over the outline. These bump locations are the power sources for the IR
+analysis: each bump is taken as a 16 um pad on one of its rail's M9 straps and
+fed at five points along the strap under it (``scripts/bump_sources.py`` writes
+them into the sign-off configuration).
 
 The static IR limit is 2% of 0.63 V (12.6 mV) per rail. Because the drops of
 the two levels add, it is shared as 0.6% (3.8 mV) inside a partition and 1.4%
