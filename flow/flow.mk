@@ -158,15 +158,15 @@ build/%/5_eco.inputs.sha: FORCE build/%/5_route.odb build/%/flow.sdc flow/eco.tc
 build/%/5_eco.odb: build/%/5_eco.inputs.sha
 	$(call flow_stage,$*,flow/eco.tcl,5_eco)
 
-# Both levels finish from the ECO's database. At the top the stage routes every net again, which takes about
-# an hour there.
+# The partition finishes from the ECO's database. The top's ECO stage (make eco-top) is not yet in its chain:
+# it routes every net again, which takes over an hour there, and the top finishes from its routed database.
 FINAL_SOURCE_dpm_part := 5_eco
-FINAL_SOURCE_dpm_top := 5_eco
+FINAL_SOURCE_dpm_top := 5_route
 
 build/dpm_part/6_final.inputs.sha: FORCE build/dpm_part/5_eco.odb
 	$(inputs_stamp)
 
-build/dpm_top/6_final.inputs.sha: FORCE build/dpm_top/5_eco.odb
+build/dpm_top/6_final.inputs.sha: FORCE build/dpm_top/5_route.odb
 	$(inputs_stamp)
 
 build/%/6_final.odb: build/%/6_final.inputs.sha
