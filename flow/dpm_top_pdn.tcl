@@ -11,15 +11,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # rails, straps and the power mesh
 # M7 straps cross the whole die and land on the partitions' M6 supply pins. M8 and M9 carry power from the bumps.
 # The four partitions draw most of the current, and with M7 on a 10.8 um pitch and M8 on 25 um the routed top
-# dropped 2.47% over them (route-top-e). The grid analysis with each partition at 18.5 mW and no other load
-# read 5.86% with those pitches, 3.14% with M7 on 5.4 um and M8 on 12.5 um, and 2.73% with M8 on 8.4 um as
-# here; M9 keeps the bump pitch.
+# dropped 2.47% over them (route-top-e, fed over the whole M9 straps). An own grid analysis with each partition
+# at 18.5 mW and no other load, fed at the bumps, read 24.3% on VSS with those pitches, 8.92% with M8 on 8.4 um
+# as here, and 8.01% with M7 on 5.4 um as well; fed over the straps it read 5.86% where sign-off read 2.47%, so
+# it compares grids and does not predict sign-off. With M7 on 5.4 um detailed routing stayed at about 120
+# violations after 15 iterations, 107 of them on M6, against about one on M6 with M7 on 10.8 um (route-top-f,
+# clean-a); the doubled M6-M7 via arrays are the likely cause, not checked marker by marker. M7 therefore keeps
+# its pitch. M8 carries no signals. M9 keeps the bump pitch.
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch 8.4 -offset 5.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch 25.0 -offset 5.0
 add_pdn_connect -grid core -layers {M1 M2}
