@@ -564,14 +564,20 @@ The clocks are asynchronous to each other. The setup uncertainty is 30 ps and
 the hold uncertainty 8 ps. The skew of ``core_clk`` is at most 100 ps across
 the hierarchy, measured flat. Two modes are timed: ``func`` and ``shift``.
 
-At the top the tree builder puts the clock gates, the SRAMs and the partitions
-on one tree and delays the register tree by the partitions' insertion delay.
-Once the tree is built, the flow puts buffers ahead of each clock gate and each
-partition clock pin until the mean latency of the registers behind it matches
-that of the top's ungated registers at SS. A gate behind another gate counts
-the delay already put in ahead of that one. A partition's registers are taken
-to clock at its pin latency plus the midpoint of the clock-tree paths in its
-slow timing view.
+At the top the partitions' clock pins are kept off the tree builder's net.
+The tree builder puts the clock gates and the SRAMs on one tree, the ungated
+registers on another, and balances the two. The partitions are fed from a
+trunk of their own along the distributor column: a root buffer beside the
+``core_clk`` pin, a branch buffer between each pair of partitions and a buffer
+beside each partition's pin. Once the tree is built, the flow puts buffers
+ahead of each clock gate until the mean latency of the registers behind it
+matches that of the top's ungated registers at SS; a gate behind another gate
+counts the delay already put in ahead of that one. A partition's registers are
+taken to clock at its pin latency plus the midpoint of the clock-tree paths in
+its slow timing view. Whichever of the partitions and the top's registers is
+early then gets one chain of buffers beside the port, ahead of the trunk's
+root or ahead of the top's tree, so that every path inside either side shares
+it, and a partition still early after that gets buffers ahead of its own pin.
 
 The only signals between the domains are the register handshake and the
 register reset. The request (``reg_clk`` to ``core_clk``) and the acknowledge
@@ -764,8 +770,9 @@ outline the cells and 11 macros fill about 50%.
      - ``scan_``
 
 ``core_clk`` enters on the west edge at mid-height. Its trunk runs along the
-distributor column to the four partition clock pins, and one branch runs east
-through the middle channel to the map controller and the east column.
+distributor column to the four partition clock pins (see Clocks). The top's own
+tree starts beside the pin and is laid out by the tree builder; it is not held
+to a branch through the middle channel.
 
 Frozen outline
 --------------

@@ -5,8 +5,10 @@ ECO on the routed partition
 The ECO stage (``make eco-part``, ``flow/eco.tcl``) runs between detailed
 routing and the final step. It reads ``5_route.odb``, extracts it with the
 platform's OpenRCX rules for the slow and fast corners, and reads the flow SDC
-after the parasitics, as sign-off does. It then buffers the register clock
-pins whose slew is over the limit, repairs setup and hold, legalizes the new
+after the parasitics, as sign-off does. It then gives the register clock
+pins whose slew is over the limit a copy of their tree buffer (a buffer after
+it in eco-part-a and route-part-d), runs repair_design, repairs setup and
+hold, legalizes the new
 and resized cells with every other cell locked, routes again, places the fill
 and extracts once more. The result is ``5_eco.odb`` with its SDC, which the
 final step takes as the stock flow's ``5_route``. The slack and the clock-pin
@@ -113,3 +115,44 @@ known. The stage has not run on the top, which has no routed database yet.
 The sign-off lock check had nothing to compare in the working clone. An
 incremental route that keeps the unchanged wires was tried once and not
 pursued.
+
+route-part-e
+------------
+
+route-part-d's ECO put a BUFx8 after the tree buffer at the centroid of each
+group of slow clock pins. Its eight east ``cfg_`` registers then clocked 56 ps
+after the mean arrival at SS, against the 45.5 ps window. The stage now
+inserts a copy of the driving tree buffer at the centroid instead and moves
+the copy's input to the driver's own input, so that the group keeps the number
+of stages of the rest of the tree. A trial on route-part-d's routed database
+(stopped before routing again) put the 23 ``cfg_`` registers between 9.0 ps
+before and 15.3 ps after the mean at SS, with the worst clock-pin slew at
+46.9 ps. repair_design runs ahead of the timing repair and changed nothing
+here. The stage's own report on route-part-e (33 minutes)::
+
+   figure                   before          after
+   setup (ps)                12.25          10.37
+   hold (ps)                 -5.06          -3.10
+   clock slew (ps)           146.7           46.3
+   pins over                    23              0
+   cells                     50355          50511
+
+   copy eco_clkcopy6199 of clkbuf_1_1_0_core_clk_regs for 15 pins of clknet_1_1_0_core_clk_regs at 235.1 8.1 um
+   copy eco_clkcopy6200 of max_length3255 for 8 pins of net3254 at 234.5 7.7 um
+   [INFO RSZ-0032] Inserted 10 hold buffers.
+
+The whole ``signoff run`` on route-part-e passes 27 checks and misses two,
+both at one register::
+
+   fail hold/func/FF: -0.003095 ns (at least 0), u_window.operand_re_q[13]$_SDFF_PP0_/QN to enable_q$_SDFF_PN1_/SI; 1 of 16109 endpoints miss
+   fail port_skew/func/SS/core_clk: 0.055042 ns (at most 0.04545), enable_q$_SDFF_PN1_/CLK at 0.4851, mean 0.4301; 2 of 511 port registers over
+
+``enable_q`` hangs on the ungated register tree behind
+``clkbuf_1_0_0_core_clk_regs`` and the long-wire buffer ``wire3254``, and its
+clock pin sees 46 ps of slew, under the 60 ps at which the stage copies a
+driver, so the stage left it alone. The repair reached +10.0 ps of hold before
+the stage routed every net again, and the new routing took 13 ps of it on the
+scan link into ``enable_q``; the stage's own figure after routing equals
+sign-off's. Both misses call for the same change: copies for port registers
+outside the skew window as well as for slow pins, and a second repair round
+on the rerouted database.

@@ -397,14 +397,111 @@ through all 19 chains of the final netlist. The causes of the slow clock
 pins and of the setup misses in the map controller were not analysed before
 the landing.
 
+Top clock trials
+----------------
+
+Three trials of the clock-tree stage ran in a scratch folder from route-top-e's
+stitched database and the views of route-part-d, on four threads, with the
+flow SDC that leaves scan_mode to the outputs untimed. The figures are the
+hook's own after its repair (placement parasitics, M5 clock wires):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Tree builder's delay buffers
+     - Hold buffers
+     - WNS (ps)
+     - TNS (ns)
+   * - route-top-e's hooks
+     - 159
+     - 2,345
+     - -390.8
+     - -5.43
+   * - partitions on a trunk, per-pin delays
+     - 77
+     - 2,677
+     - -382.9
+     - -0.75
+   * - the same with ``-no_insertion_delay``
+     - 0
+     - 10,029
+     - -522.0
+     -
+
+The worst path of the first two is the same scan link from ``scan_in[17]``
+(485 ps of wire to ``u_dist.s1_coef_q[1][13]``). With the partitions on the
+tree builder's net, the builder delayed the top's register tree and each
+gate's branch by the partitions' insertion delay in chains of its own (12 to
+20 buffers each), which share no path, so OCV counted on about 500 ps of each
+side: on route-top-e the path ``u_map.pending_q[5]`` to ``u_map.noise_q[29]``
+carried seven hold buffers and missed setup by 119.5 ps. With the trunk the
+top's registers clock at 625 ps instead of 810 ps, and the failing endpoints
+after the hook's repair fell from 176 (64 of them ``m_axis_tready`` to
+``m_axis_tdata`` and 55 ``s_axis_tdata`` to ``u_dist.s1_data_q``) to 16. The
+trunk trial took more hold buffers, 311 of them from ``u_dist.shadow_q`` to
+``u_dist.active_q``, where two gates of the window table arrived 367 and 461
+ps at FF through different branches of the builder's macro tree. Without
+insertion delay the builder left the gated registers some 130 to 230 ps after
+the ungated ones, and hold repair took 10,029 buffers; that setting was
+dropped. The flow takes the trunk, with the partitions' delay as one chain
+ahead of the trunk's root instead of a chain at each pin.
+
+route-top-f
+-----------
+
+The top on the trunk, the grid of M7 on 5.4 um and M8 on 8.4 um, the flow SDC
+with scan_mode to the outputs untimed and the ECO stage, on the views of
+route-part-e, in the working tree. After the tree the tree builder had
+inserted 75 delay buffers, the hook 114 ahead of the 104 clock gates and four
+ahead of the trunk's root, and the partitions' registers clocked within 6.2
+ps of the top's ungated mean (645 ps at SS). The hook's repair added 2,222
+hold buffers and ended at -36.9 ps of setup (TNS -0.096 ns) with hold met.
+
+Global routing ended without overflow, but its parasitics moved the top's
+tree and not the trunk. A separate session on the clock-tree database read::
+
+   placement: top mean slow 643.1 fast 414.7; partition pins slow/fast 262.5/151.0 (all four within 0.6 ps)
+   grt: top mean slow 733.2 fast 493.6; partition pins slow/fast 270.8/156.0
+
+The likely cause, not checked net by net, is that the builder's tree runs
+over and around the partitions, which block M1 to M6, so that its routed
+wires are longer than the placement estimate, while the trunk runs in the
+open distributor column. The partitions' registers then clock
+about 80 ps ahead of the top's, and the repair after global routing started
+from setup -232.5 ps on 176 endpoints and hold -154.2 ps on 1,816 endpoints
+(TNS -136 ns), most of them the partitions' outputs into ``u_map``. The
+balance between the trunk and the tree has to be taken on global-route
+parasitics, ahead of that repair. A trial from the clock-tree database put
+three buffers ahead of the trunk's root after a first global route, which
+brought the partitions' registers to 730.5 ps against the top's 733.2 ps at
+SS; the slack on global-route parasitics stayed at -473.5 ps of setup and
+-140.6 ps of hold (TNS -141 ns), so the means are not the cause of the hold
+misses, which were not traced further. The repair after global routing ran 59
+minutes and added 5,506 hold buffers.
+
+Detailed routing then stalled::
+
+   17873, 4049, 3623, ... 150, 124, 120, 119, 115 violations after iterations 0 to 17
+   Viol/Layer          M2     M3     M4     M5     M6
+   Metal Spacing        0      1      4      4     65
+   Short                1      0      0      0     26
+   eolKeepOut           0      0      0      0     14
+
+In clean-a, on M7 straps of 10.8 um, M6 held 42 of the 14,020 violations
+after iteration 0 and at most two after it. The doubled M6-M7 via arrays of the
+5.4 um M7 straps are the likely cause; the markers were not placed against
+the grid. The run was stopped after iteration 17 (about 95 minutes of
+detailed routing), and the flow's M7 straps went back to 10.8 um, with M8
+kept on 8.4 um. The top of the current flow has therefore not been routed.
+
 Not checked
 ===========
 
-route-top-e was not run through DRC, LVS, the function checks (bench,
-coverage and mutants run in CI on the same RTL) or the own flat timing and
-skew checks. On route-top-d, built on the views of route-part-b, DRC passed
-with no marker beyond the stock classes in the 185 of the die's 925 windows
-that the deck drew, and LVS passed. The trunk along
-the distributor column that the plan describes is not built; the stock tree
-builder makes the top's tree, and the hook aligns the gates and partitions to
-it.
+The current flow's top (trunk, M8 on 8.4 um, M7 on 10.8 um) has not been
+run past the floorplan; route-top-f ran it with M7 on 5.4 um and stopped in
+detailed routing. The top's ECO stage (``make eco-top``) has not run. The
+whole sign-off of a routed top, with DRC, LVS and the function checks, is
+that of clean-a, on the flow of route-top-e (runs/clean_signoff.rst). The
+hold misses after global routing on route-top-f were not traced beyond the
+trunk's balance.

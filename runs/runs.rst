@@ -294,6 +294,42 @@ plus the macros. Overflow is global routing's, DRC the sign-off deck's markers b
      - 0
      - 
      - 69,657
+   * - route-part-e
+     - dpm_part
+     - ECO copies the tree buffer at slow clock pins, GDS, whole sign-off
+     - +10.4
+     - 0
+     - -3.1
+     - 0
+     - 0
+     - 8,194
+   * - clean-a, dpm_part
+     - dpm_part
+     - make signoff from a clean clone of commit 0479465 (route-part-d's flow), whole sign-off
+     - +12.2
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 8,190
+   * - clean-a, dpm_top
+     - dpm_top
+     - make signoff from a clean clone of commit 0479465 (route-top-e's flow), GDS, whole sign-off, own checks
+     - -140.2
+     - -14.64
+     - -15.6
+     - 0
+     - 0
+     - 69,667
+   * - route-top-f
+     - dpm_top
+     - trunk to the partitions, M7 straps on 5.4 um, views of route-part-e; detailed route stopped after iteration 17 at 115 violations
+     - -36.9 (tree), -232.5 (global route, before repair)
+     - -0.10 (tree)
+     - +10.0 (tree), -154.2 (global route, before repair)
+     - 0
+     - 
+     - 
 
 Records: `first synthesis and width <part_synthesis.rst>`_, `first
 placements <placement.rst>`_, `late dwell tag <dwell_tag.rst>`_, `checks
@@ -301,9 +337,11 @@ seen to fail <check_faults.rst>`_, `mutant survivors <mutants.rst>`_,
 `timing closure at placement <timing.rst>`_, `top channels and
 placement checks <top_floorplan.rst>`_, `clock trees, routing and GDS
 <routing.rst>`_, `own checks <own_checks.rst>`_, `ECO on the routed
-partition <eco_part.rst>`_.
+partition <eco_part.rst>`_, `make signoff from a clean checkout
+<clean_signoff.rst>`_.
 
-``signoff.csv`` is written by ``signoff run signoff/dpm_part.toml --record``
-(run route-part-d). The pictures are drawn by ``scripts/layout_picture.py``
+``signoff.csv`` is written by ``signoff run signoff/NAME.toml --record``: the
+partition's rows by route-part-e, the top's by clean-a (its own clone, with
+the configuration of that commit). The pictures are drawn by ``scripts/layout_picture.py``
 from the final DEF, with the command of ``make pictures-routed``: the
-partition of route-part-d and the top of route-top-e.
+partition of route-part-e and the top of route-top-e.

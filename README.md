@@ -13,61 +13,70 @@ queues the records. The block is built on ASAP7 for a 909 ps core clock with
 `fakeram7_2048x39` for the clutter map and one `fakeram_256x64` for the output
 FIFO.
 
-![routed partition, M4 to M6](runs/dpm_part_routed.png)
+![routed partition (route-part-e), M4 to M6](runs/dpm_part_routed.png)
 
-![routed top, M4 to M7](runs/dpm_top_routed.png)
+![routed top (route-top-e), M4 to M7](runs/dpm_top_routed.png)
 
-The design is not signed off. Both levels are built to GDS by `make`. The
-partition goes through an ECO stage on its routed database and passes every
-check of the whole `signoff run` but one: eight of its port registers clock 56
-ps after the mean arrival at SS, against 45.5 ps. The top routes with no router
-violation (route-top-e) and passes placement, grid, structure, macros,
-parasitics, corners, gate-level simulation, power, routing and the SDC checks;
-it misses setup (-119.5 ps), hold (-6.0 ps), port register skew, clock-pin and
-data slew, and static IR (2.47% against its 1.4% share once the partitions'
-power is counted). DRC and LVS passed on the previous routed top (route-top-d)
-and were not run on route-top-e. Every miss is listed in `signoff/pending` with
-its figure and cause.
+The design is not signed off. `make signoff` ran once from a clean checkout
+(clean-a, commit 0479465, 4 hours 15 minutes): it built both levels to GDS and
+the whole `signoff run` left the partition OPEN on port register skew only, and
+the top OPEN on setup, hold, clock slew and port register skew, data slew,
+static IR, levels and its record, with DRC, LVS, gate-level simulation and
+equivalence passing (runs/clean_signoff.rst). Every miss is listed in
+`signoff/pending` with its figure and cause.
+
+Since then the flow has changed. The partition's ECO stage copies
+the driving tree buffer beside slow clock pins (route-part-e); its sign-off
+passes 27 checks and misses hold by 3.1 ps and port register skew by 9.5 ps,
+both at one register, `enable_q`. The top's partitions are fed from a trunk
+along the distributor column and the top's tree shares one delay chain, which
+cut the failing endpoints after the clock tree from 176 to 16 in a trial
+(route-top-f: setup -36.9 ps, TNS -0.10 ns after the tree). That run stopped in
+detailed routing at 115 violations, most of them on M6, likely from M7 straps
+doubled for IR, which the flow has since put back; the current flow's top has
+not been routed. The top's IR is now taken at the bump points that the
+specification names, where route-top-e's grid drops 4.8 to 6.7%, and its M8
+straps are three times denser.
 
 RTL freeze: commit 0217378. After it, the flush assertion in the dwell control
 was armed only after a reset (commit b2f0ea5), because the top's gate-level
 runs start the partitions from random states; the logic is the same, and the
 synthesized mapping moved by 23 um2. The outline is 360.855 by 240.57 um (3:2,
 86,811 um2), with partitions of 265.14 by 54.81 um (see the specification,
-section Floorplan), and the flow holds both. The figures below come from
-route-part-d and route-top-e, built by `make` in the working tree from the
-committed flow, and from route-top-d where route-top-e was not measured;
-runs/runs.rst names their flows.
+section Floorplan), and the flow holds both. runs/runs.rst names the flow of
+each run below.
 
 ## Targets and results
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
-| Partition setup, SS | slack at least 0 | +11.4 ps | route-part-d |
-| Partition hold, FF | slack at least 0 | +1.8 ps | route-part-d |
-| Partition port register skew, SS | at most 45.5 ps from the mean | 56.0 ps on 8 cfg_ registers | route-part-d |
-| Top setup, SS | slack at least 0 | -119.5 ps, 118 endpoints, worst u_map.pending_q to u_map.noise_q | route-top-e |
-| Top hold, FF | slack at least 0 | -6.0 ps (shift), -2.4 ps (func), 5 endpoints | route-top-e |
-| Flat timing across the hierarchy | slack at least 0 | setup -242.7 ps, hold -55.8 ps in func, shift clean (not run on route-top-e) | route-top-d |
-| Partition clock skew, latency | | 117 ps, 430 ps | route-part-d |
-| Core skew across the hierarchy | at most 100 ps | 232.5 ps, from clock gates delayed twice; the top's own tree skew is 95.7 ps in route-top-e, where the flat check was not run | route-top-d |
-| Partition static IR | 0.6% (its share of 2%) | 0.37% | route-part-d |
-| Top static IR | 1.4% (its share of 2%) | 2.47% (VSS), 2.36% (VDD), with the partitions' 18.5 mW each | route-top-e |
-| DRC, routing | no marker beyond a stock block's | partition 0 markers and 0 router violations; top 0 router violations (route-top-e), no DRC marker beyond the stock classes in 185 of 925 windows and LVS passing (route-top-d) | route-part-d, route-top-e, route-top-d |
-| Partition utilization | 54% | 53.8% at the floorplan, 58.0% routed | route-part-d |
-| Partition channels | at most 12 um | 3.94 to 4.13 um between partitions, 11.50 um to the map strips | route-top-d |
-| SLVT share | at most 32% of cells | partition 7.3%, top 4.6%, chip 7.0% | route-top-d |
-| Idle power | at most 15% of full load, standard cells | 13.6% at SS (10.0% at TT) | route-top-d |
+| Partition setup, SS | slack at least 0 | +10.4 ps | route-part-e |
+| Partition hold, FF | slack at least 0 | -3.1 ps, 1 endpoint (`enable_q`/SI) | route-part-e |
+| Partition port register skew, SS | at most 45.5 ps from the mean | 55.0 ps on 2 registers (`enable_q`) | route-part-e |
+| Top setup, SS | slack at least 0 | -140.2 ps, 247 endpoints, worst u_map.cell_q to u_map.update_sum_q | clean-a |
+| Top hold, FF | slack at least 0 | -15.6 ps, 2 endpoints | clean-a |
+| Top clock-pin slew, TT | at most 60 ps | 100.7 ps on 34 pins | clean-a |
+| Flat timing across the hierarchy | slack at least 0 | setup -223.8 ps, hold -15.6 ps in func; shift setup clean | clean-a |
+| Partition clock skew, latency | | 116 ps, 430 ps | route-part-e |
+| Core skew across the hierarchy | at most 100 ps | 155.2 ps (partitions' means 36 ps apart on the tree builder's macro tree) | clean-a |
+| Partition static IR | 0.6% (its share of 2%) | 0.41% | route-part-e |
+| Top static IR | 1.4% (its share of 2%) | 2.47% fed over the M9 straps (clean-a); 6.71% (VDD) and 4.81% (VSS) at the bumps on the same grid (route-top-e) | clean-a, route-top-e |
+| DRC, LVS, routing | no marker beyond a stock block's | partition and top: 0 markers, LVS passing, 0 router violations | route-part-e, clean-a |
+| Partition utilization | 54% | 53.8% at the floorplan, 58.0% routed | route-part-e |
+| Partition channels | at most 12 um | 11.50 um to the map strips, about 4 um between partitions | clean-a |
+| SLVT share | at most 32% of cells | partition 7.0%, top 4.8%, chip 6.7% | clean-a |
+| Idle power | at most 15% of full load, standard cells | 13.9% at SS (10.4% at TT) | clean-a |
 | Throughput, block | at most 64 cycles per gate | 64 | bench `workload` |
 | Throughput, partition | at most 256 cycles per gate | 256 | bench `workload` |
-| Partition cells | 27,000 planned | 46,492 at synthesis (FFT_WIDTH 16), 50,449 placed | route-part-d |
-| Top cells | 14,000 planned | 21,255 at synthesis, 27,192 placed | route-top-e |
-| RTL line and branch coverage | 90% each | partition 99.3% and 99.3%, top 99.1% and 98.2% | route-part-d, `signoff --only coverage` |
-| Mutants caught | 85% of 30, 70% of 20 in control | partition 28 of 30 and 18 of 20, top 28 of 30 and 15 of 20 (93% and 75%) | `signoff --only mutants`, runs/mutants.rst |
-| Scan shift through every chain | all chains | 4 of 4 in the partition, 19 of 19 at the top | route-part-d, route-top-e |
+| Partition cells | 27,000 planned | 46,492 at synthesis (FFT_WIDTH 16), 50,509 placed | route-part-e |
+| Top cells | 14,000 planned | 21,248 at synthesis, 27,370 placed | clean-a |
+| RTL line and branch coverage | 90% each | partition 99.3% and 99.3%, top 99.0% and 98.2% | clean-a |
+| Mutants caught | 85% of 30, 70% of 20 in control | partition 28 of 30 and 18 of 20, top 28 of 30 and 15 of 20 (93% and 75%) | clean-a, runs/mutants.rst |
+| Scan shift through every chain | all chains | 4 of 4 in the partition, 19 of 19 at the top | clean-a, route-part-e |
 
 Runs are listed in runs/runs.rst, the routed runs are described in
-runs/routing.rst and the partition's ECO in runs/eco_part.rst. Figures that
+runs/routing.rst, the partition's ECO in runs/eco_part.rst and the clean
+`make signoff` in runs/clean_signoff.rst. Figures that
 involve the SRAMs rest on their typical-only timing views and are estimates.
 
 ## Tools
@@ -93,12 +102,14 @@ partition's routed views), runs the whole `signoff run` on each, the scan shift
 simulation through every chain of the final netlists (`make scan-shift`) and
 the project's own checks (`make own-checks`: flat timing across the hierarchy,
 core skew, utilization and channels, SLVT share, idle power), and the
-withdrawn-shape check. It takes about two hours on eight threads.
+withdrawn-shape check. It took 4 hours 15 minutes on eight threads, with other
+flows on the machine (clean-a).
 
 Other targets: `make cases` (vectors from `model/gen_cases.py`), `make bench`
 (all bench runs in Verilator), `make place-part`, `make place-top`,
 `make eco-part` (the ECO stage on the routed partition, which `make
-final-part` runs first), `make final-part`, `make final-top`, `make
+final-part` runs first), `make eco-top` (the same stage on the routed top,
+which its final step does not yet take), `make final-part`, `make final-top`, `make
 pictures-routed PYTHON=$PYTHON_EXE`.
 
 The hand-off views are built by `make final-part` and `make final-top`:
