@@ -156,3 +156,12 @@ scan link into ``enable_q``; the stage's own figure after routing equals
 sign-off's. Both misses call for the same change: copies for port registers
 outside the skew window as well as for slow pins, and a second repair round
 on the rerouted database.
+
+A trial of that change stayed out of the flow. It copied a tree buffer further
+up for port registers (the reset and scan ports included) more than 38 ps
+after the mean, in the stage's view before it routes again. That view found
+33 such registers at 39 to 42 ps, and ``enable_q`` was not among them: a
+session on route-part-e's final database and SPEF read it 55.0 ps late, as
+sign-off does. The stage routes the clock nets again with all others, so the
+lateness of ``enable_q`` appears only on the rerouted database, and a copy for
+it needs a round on that database. The trial was stopped before it routed.

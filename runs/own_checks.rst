@@ -289,3 +289,22 @@ top's registers at 758 to 958 ps, the late ones behind clock gates that the
 clock-tree hook delayed twice, against partition registers at 725 to 904
 ps. The partitions' own skew is 73 ps at SS. The scan shift simulation also
 passes on the four regrouped chains of route-part-d.
+
+From a clean checkout
+---------------------
+
+``make signoff`` in a clean clone of commit 0479465 (run clean-a) ran the
+checks on its own final views of both levels::
+
+   flat_timing: FAIL worst setup -223.8 ps (func_SS), worst hold -15.6 ps (func_FF)
+   core_skew: FAIL skew 155.2 ps at SS, latency 798.6 to 953.7 ps, mean 883.7 ps (limit 100 ps)
+   floorplan_figures: FAIL partition utilization 58.0% (target 54 +-2), widest channel 11.50 um u_part1 to u_map.u_map_ram0.u_macro (limit 12 um)
+   slvt_share: PASS dpm_part 7.0%, dpm_top 4.8%, chip 6.7% (limit 32%)
+   idle_power: PASS idle 11.654 mW of sustained 84.089 mW at SS, 13.9% (TT 10.4%, limit 15%)
+   scan_shift: PASS 4 chains
+   scan_shift: PASS 19 chains
+
+The top's registers spread over 130.6 ps at SS and each partition over 114.2
+ps, and the partitions' means lie 36 ps apart (868.8 to 904.7 ps), so the
+chip's skew is 155.2 ps. Shift mode is clean for setup and misses hold by
+15.6 ps at FF on the same path as func (runs/clean_signoff.rst).
