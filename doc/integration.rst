@@ -105,7 +105,7 @@ Pins and layers
    * - south
      - ``scan_``, within 17 um of the south-west corner
 
-The outline is a 3:2 rectangle of 360.855 by 240.57 um (86,811
+The outline is a 3:2 rectangle of 360.045 by 240.03 um (86,422
 um\ :sup:`2`), fixed at RTL freeze. Signals route on M1 to M7 inside the block, and M8 and M9 carry its
 power, so no chip routing may cross the block.
 

@@ -783,9 +783,15 @@ um\ :sup:`2` with its two macros. At 54% utilization the core needs 13,048
 um\ :sup:`2`, and 199 rows (53.73 um) hold the two macros with a row of
 margin, so the core is 264.06 um long and the strip is 265.14 by 54.81 um
 with its 0.54 um margins. The flow holds this outline, so that a netlist of
-the same logic with a slightly different area leaves it alone. The stack of four strips and three 4.05 um channels
-is 231.4 um, which with the 2.16 um core margins and one spare row above and
-below sets the height of the top at 240.57 um. The 3:2 ratio gives 360.855 um.
+the same logic with a slightly different area leaves it alone. The stack of four strips and three 4.05 um
+channels is 231.39 um, which with the 2.16 um core margins and one spare row
+above and below needs 236.25 um. The columns from west to east need 360.02
+um: the core margins, the distributor column (10.8 um), the strips (265.14
+um), the map controller channel (11.5 um), the two map strips with the gap
+between them (46.66 um) and the east column (21.6 um). At 3:2 the columns set
+the height, rounded up to whole 0.27 um rows: 240.03 um, and the width is
+360.045 um. (Earlier revisions of this document gave 360.855 by 240.57 um,
+which the flow never built.)
 
 .. list-table::
    :header-rows: 1
@@ -799,13 +805,14 @@ below sets the height of the top at 240.57 um. The 3:2 ratio gives 360.855 um.
      - 54.81 um
      - 14,532 um\ :sup:`2`
    * - ``dpm_top``
-     - 360.855 um
-     - 240.57 um
-     - 86,811 um\ :sup:`2`
+     - 360.045 um
+     - 240.03 um
+     - 86,422 um\ :sup:`2`
 
-Beside the 265.14 um strips the width leaves 95.7 um for the core margins,
-the distributor column (10.8 um), the map controller channel, the two map
-strips (40.7 um with a 6 um gap) and the east column (21.6 um). The top's own cells (21,119 at synthesis, about 2,820
+Beside the 265.14 um strips the width leaves 94.9 um for the core margins,
+the distributor column (10.8 um), the map controller channel (11.5 um plus
+the spare width), the two map strips (40.7 um with a 6 um gap) and the east
+column (21.6 um). The top's own cells (21,119 at synthesis, about 2,820
 um\ :sup:`2` besides its three macros) are well inside that room.
 
 Routing layers and power grid

@@ -41,8 +41,9 @@ straps are three times denser.
 RTL freeze: commit 0217378. After it, the flush assertion in the dwell control
 was armed only after a reset (commit b2f0ea5), because the top's gate-level
 runs start the partitions from random states; the logic is the same, and the
-synthesized mapping moved by 23 um2. The outline is 360.855 by 240.57 um (3:2,
-86,811 um2), with partitions of 265.14 by 54.81 um (see the specification,
+synthesized mapping moved by 23 um2. The outline is 360.045 by 240.03 um (3:2,
+86,422 um2; earlier records gave 360.855 by 240.57 um, which the flow never
+built), with partitions of 265.14 by 54.81 um (see the specification,
 section Floorplan), and the flow holds both. runs/runs.rst names the flow of
 each run below.
 
