@@ -495,12 +495,24 @@ the grid. The run was stopped after iteration 17 (about 95 minutes of
 detailed routing), and the flow's M7 straps went back to 10.8 um, with M8
 kept on 8.4 um. The top of the current flow has therefore not been routed.
 
+route-top-g
+-----------
+
+The current flow's top, with M7 straps back on 10.8 um, was started from the
+floorplan in the working tree. Placement and the clock tree repeated
+route-top-f's figures exactly (four shared buffers ahead of the trunk, 2,222
+hold buffers, -36.9 ps and TNS -0.096 ns after the hook). Global routing ended
+without overflow, with M6 at 698,326 and M7 at 717,792 tracks of resource
+against 694,048 and 632,620 with M7 on 5.4 um; its repair started from setup
+-194.8 ps on 181 endpoints and hold misses on 1,823 endpoints, as in
+route-top-f, and the run was stopped there by the end of the session.
+
 Not checked
 ===========
 
 The current flow's top (trunk, M8 on 8.4 um, M7 on 10.8 um) has not been
-run past the floorplan; route-top-f ran it with M7 on 5.4 um and stopped in
-detailed routing. The top's ECO stage (``make eco-top``) has not run. The
+run past global routing (route-top-g); route-top-f ran it with M7 on 5.4 um
+and stopped in detailed routing. The top's ECO stage (``make eco-top``) has not run. The
 whole sign-off of a routed top, with DRC, LVS and the function checks, is
 that of clean-a, on the flow of route-top-e (runs/clean_signoff.rst). The
 hold misses after global routing on route-top-f were not traced beyond the

@@ -330,6 +330,15 @@ plus the macros. Overflow is global routing's, DRC the sign-off deck's markers b
      - 0
      - 
      - 
+   * - route-top-g
+     - dpm_top
+     - current flow (trunk, M7 straps on 10.8 um, M8 on 8.4 um), views of route-part-e; stopped in the repair after global routing
+     - -36.9 (tree), -194.8 (global route, before repair)
+     - -0.10 (tree)
+     - +10.0 (tree)
+     - 0
+     - 
+     - 
 
 Records: `first synthesis and width <part_synthesis.rst>`_, `first
 placements <placement.rst>`_, `late dwell tag <dwell_tag.rst>`_, `checks
