@@ -505,7 +505,7 @@ hold buffers, -36.9 ps and TNS -0.096 ns after the hook). Global routing ended
 without overflow, with M6 at 698,326 and M7 at 717,792 tracks of resource
 against 694,048 and 632,620 with M7 on 5.4 um; its repair started from setup
 -194.8 ps on 181 endpoints and hold misses on 1,823 endpoints, as in
-route-top-f, and the run was stopped there by the end of the session.
+route-top-f, and the run was stopped there.
 
 Not checked
 ===========
