@@ -819,9 +819,15 @@ Routing layers and power grid
 -----------------------------
 
 Partitions route signals on M1 to M6 and the top on M1 to M7. M8 and M9 carry
-only power. A partition's grid has M1 and M2 rails with M5 and M6 straps, and
+only power. Over the partitions the top has M7 alone, upright, so a top net
+that crosses the partition stack rises to M7 in one channel and comes down in
+another. The global router closes its own top layer over a block whose
+obstructions reach the layer below it, so the top's global routing runs with
+M8 as its top layer under an obstruction over the whole die, which leaves M7
+open over the partitions and M8 unused; detailed routing then has M7 as its
+top layer. A partition's grid has M1 and M2 rails with M5 and M6 straps, and
 its supply pins are its M6 straps. The top adds M7 straps over the whole die,
-which land on the partitions' M6 pins, and M8 and M9 straps: M7 on a 5.4 um
+which land on the partitions' M6 pins, and M8 and M9 straps: M7 on a 10.8 um
 pitch, M8 on 8.4 um and M9 on 25 um for each rail. The supply is fed from bumps
 on M9 at a 50 um pitch for each rail, each rail's bumps on a 50 by 50 um grid
 with the VDD grid offset by 25 um in x and y, which gives 35 VSS and 28 VDD

@@ -225,7 +225,12 @@ build/dpm_top/4_cts.inputs.sha: $(PART_ABSTRACT)/dpm_part_slow.lib $(PART_ABSTRA
 # clock leaf the hook's hold repair takes about 2,700 buffers, and the repair after global routing runs
 # again: without it the routed top missed hold at FF on 424 endpoints and kept a 500 ps long-wire buffer
 # (route-top-d).
-BACKEND_VARS_dpm_top := PRE_CTS_TCL=$(CURDIR)/flow/dpm_top_pre_cts.tcl POST_CTS_TCL=$(CURDIR)/flow/dpm_top_post_cts.tcl
+BACKEND_VARS_dpm_top := PRE_CTS_TCL=$(CURDIR)/flow/dpm_top_pre_cts.tcl POST_CTS_TCL=$(CURDIR)/flow/dpm_top_post_cts.tcl \
+  PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/dpm_top_pre_grt.tcl PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/dpm_top_pre_drt.tcl
+# The global router blocks M7 over the partitions while M7 is its top layer, so it gets M8 under an
+# obstruction, and detailed routing M7 again (the two hooks).
+build/dpm_top/5_1_grt.inputs.sha: flow/dpm_top_pre_grt.tcl
+build/dpm_top/5_route.inputs.sha: flow/dpm_top_pre_drt.tcl
 build/dpm_top/6_final.inputs.sha: build/dpm_part/6_final.gds
 stitch-top: build/dpm_top/3_stitch.odb
 cts-top: build/dpm_top/4_cts.odb
