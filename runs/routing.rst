@@ -507,13 +507,112 @@ against 694,048 and 632,620 with M7 on 5.4 um; its repair started from setup
 -194.8 ps on 181 endpoints and hold misses on 1,823 endpoints, as in
 route-top-f, and the run was stopped there.
 
+route-top-h
+-----------
+
+The current flow's top from route-top-g's clock-tree database, to see the
+repair after global routing through. It ended at setup -112.7 ps
+(``u_dist.table_took_q``) after 202 setup endpoints, and repaired hold on 1,823
+endpoints with 5,455 buffers; the stage took 3,700 s, 3,365 of them in
+``repair_timing``. The run was stopped in detailed routing once the cause below
+was found.
+
+The cause
+^^^^^^^^^
+
+A separate session ran global routing on the same database and compared each
+unit's clock arrival at FF with the placement estimate (mean over the
+registers, flow SDC)::
+
+   unit        placement   global route (max)
+   u_dist          420.5     527.7 (572.9)
+   u_map           413.3     453.6 (580.5)
+   u_regs          424.0     555.3 (567.2)
+   u_moment        399.3     415.2 (433.3)
+   other           412.0     468.9 (590.8)
+
+and the hold misses were mostly inside ``u_dist``, ``u_map`` and the top's
+own registers, not only the partitions' outputs. The clock nets whose routes
+ran longest against their spans were two nets of the tree builder's top
+levels, 313 and 316 um of guide for 137 and 157 um of half-perimeter, one
+from a buffer in the middle channel between the partitions to a buffer in
+the lower channel: its guide ran along the channel to the stack's east end,
+down the map controller channel and back west. A two-pin net placed for the
+purpose between (150, 120) and (150, 61) um routed the same way. Over the
+stack the top has M7 only, and the global router's resource table gave M7
+717,792 tracks, about what the area outside the stack holds. The global
+router closes its top routing layer over a block whose obstructions reach
+the layer below it, and the partitions' obstructions reach M6 with M7 as the
+top's top layer. With M8 as the router's top layer the same table gave M7
+1,319,484 tracks and the probe net went straight up M7.
+
+Two trials on the tree itself were made first and dropped: one tree for
+each side of the stack, built below two roots with ``-clk_nets``, left the
+nested clock gates' branches up to 330 ps late, as the builder balances
+nothing across the nets it is given (13,791 hold buffers after the tree);
+placement blockages over the channels while the tree is built moved the
+builder's buffers to the margins above and below the stack and kept the
+detours (u_map up to 665 ps at global route).
+
+route-top-i
+-----------
+
+The flow now runs the top's global routing with M8 as the router's top
+layer under an obstruction over the whole die, so that nothing uses M8, and
+gives detailed routing M7 as its top layer again (``flow/dpm_top_pre_grt.tcl``
+and ``flow/dpm_top_pre_drt.tcl``). From the same clock-tree database, the
+global-route session above read the units' clock arrivals within 16 ps of
+the placement estimate (u_dist 432.0, u_map 425.9, u_regs 430.1, u_moment
+415.9 ps at FF, all maxima under 470 ps), and 37 hold paths failing, the worst
+-12.7 ps, against 1,613 failing paths before. The flow's stage then
+repaired setup on 202 endpoints to -22.7 ps at ``scan_out[16]`` and hold on
+140 endpoints with 181 buffers, and took 266 s in all::
+
+   M7             1319484         30601            2.32%             0 /  0 /  0
+   M8                   0             0            0.00%             0 /  0 /  0
+   final |  13 |  60 |  7 |  0 |  0 | +0.0% | -22.688 | -43120.5 | -22.7 | 1 | scan_out[16]
+   [INFO RSZ-0032] Inserted 181 hold buffers.
+
+Detailed routing took 6,626 s (eight threads, part of it beside other runs)
+and ended with two M6 shorts at the partitions' east edge, where a top net
+reaches a partition pin::
+
+   13784, 2701, 2365, 95, 34, 25, 25, ... 2 violations after iterations 0 to 64
+   Viol/Layer          M6
+   Short                2
+
+Sign-off of route-top-i (the views of route-part-e), whole run: SIGNOFF FAIL,
+23 checks passing, DRC (3,264 s), LVS, gate-level simulation, equivalence
+and mutants among them. The lines that did not pass::
+
+   OPEN  electrical   fail slew/func/SS: 25 pins over; worst place3020/Y 0.3793 ns (at most 0.32)
+   OPEN  slack        fail setup/func/SS: -0.088207 ns, u_map.pending_q[0] to u_map.noise_q[29]/D; 204 of 10090 endpoints miss
+                      fail hold/func/FF: -0.011555 ns, m_axis_tdata[28] to u_dist.active_q[10][3]/SI; 20 of 10034 endpoints miss
+   OPEN  clocks       fail port_skew/func/SS/core_clk: 0.079589 ns (at most 0.04545), smp_wake[3]/CLK at 0.5355, mean 0.6151; 13 of 180 port registers over
+                      fail slew/func/TT: 126.22 ps (at most 60), u_map.update_data_q/CLK; 20 of 4651 pins over
+   FAIL  routing      fail rules/Short/M6: 2 ... cfg_smooth_q[0][1] and inst:u_part0 at 277.797 189.904 um, inst:u_part3 and net3054 at 277.828 11.664 um
+   OPEN  ir           fail drop/VDD: 2.5543 % (at most 1.4), 17.9 mV at u_part3 (145.53, 30.153)
+                      fail drop/VSS: 2.1336 % (at most 1.4), 14.9 mV at u_part1 (145.53, 147.465)
+   OPEN  levels       fail dpm_part: build/signoff/part_e_rec/report.json says FAIL
+   FAIL  record       fail setup_slack_ns: -0.088207, recorded as -0.14016
+
+The record line compared with clean-a's figures; the top's rows of
+runs/signoff.csv were then written from this run (``--only
+size,placement,slack,power,routing --record``). Against clean-a, setup went
+from -140.2 to -88.2 ps, hold at FF from -15.6 to -11.6 ps, and the static
+drop at the bump points from 6.71% and 4.81% (route-top-e's grid) to 2.55%
+and 2.13% with M8 on 8.4 um; the port register skew is now on the early
+side (``smp_wake[3]`` 79.6 ps before the mean). The two shorts sit where a
+top net comes down beside a partition's pin within 0.3 um of its edge, inside
+the partition's M6 obstruction; no such short appeared while M7 was closed
+over the stack.
+
 Not checked
 ===========
 
-The current flow's top (trunk, M8 on 8.4 um, M7 on 10.8 um) has not been
-run past global routing (route-top-g); route-top-f ran it with M7 on 5.4 um
-and stopped in detailed routing. The top's ECO stage (``make eco-top``) has not run. The
-whole sign-off of a routed top, with DRC, LVS and the function checks, is
-that of clean-a, on the flow of route-top-e (runs/clean_signoff.rst). The
-hold misses after global routing on route-top-f were not traced beyond the
-trunk's balance.
+The top on the views of the current partition flow (route-part-g) has not
+been routed; route-top-i used route-part-e's views. The top's ECO stage
+(``make eco-top``) has not run, and its incremental global routing does not
+open M7 over the partitions as the flow's global routing stage now does. The
+whole sign-off of a top built from a clean checkout is that of clean-a, on
+the flow of route-top-e (runs/clean_signoff.rst).

@@ -339,6 +339,24 @@ plus the macros. Overflow is global routing's, DRC the sign-off deck's markers b
      - 0
      - 
      - 
+   * - route-top-h
+     - dpm_top
+     - current flow from route-top-g's tree; repair after global routing completed (5,455 hold buffers, 56 min), stopped in detailed routing
+     - -112.7 (global route, after repair)
+     - 
+     - +9.2 (global route, after repair)
+     - 0
+     - 
+     - 
+   * - route-top-i
+     - dpm_top
+     - route-top-h with M7 open over the partitions in global routing (181 hold buffers, under 5 min), GDS, whole sign-off, views of route-part-e
+     - -88.2
+     - -5.51
+     - -11.6
+     - 0
+     - 0 (2 router shorts on M6)
+     - 65,507
 
 Records: `first synthesis and width <part_synthesis.rst>`_, `first
 placements <placement.rst>`_, `late dwell tag <dwell_tag.rst>`_, `checks
@@ -350,7 +368,7 @@ partition <eco_part.rst>`_, `make signoff from a clean checkout
 <clean_signoff.rst>`_.
 
 ``signoff.csv`` is written by ``signoff run signoff/NAME.toml --record``: the
-partition's rows by route-part-e, the top's by clean-a (its own clone, with
-the configuration of that commit). The pictures are drawn by ``scripts/layout_picture.py``
+partition's rows by route-part-e, the top's by route-top-i (``--only
+size,placement,slack,power,routing --record``; the other rows are clean-a's). The pictures are drawn by ``scripts/layout_picture.py``
 from the final DEF, with the command of ``make pictures-routed``: the
 partition of route-part-e and the top of route-top-e.

@@ -15,7 +15,7 @@ FIFO.
 
 ![routed partition (route-part-e), M4 to M6](runs/dpm_part_routed.png)
 
-![routed top (route-top-e), M4 to M7](runs/dpm_top_routed.png)
+![routed top (route-top-i), M4 to M7](runs/dpm_top_routed.png)
 
 The design is not signed off. `make signoff` ran once from a clean checkout
 (clean-a, commit 0479465, 4 hours 15 minutes): it built both levels to GDS and
@@ -29,14 +29,17 @@ Since then the flow has changed. The partition's ECO stage copies
 the driving tree buffer beside slow clock pins (route-part-e); its sign-off
 passes 27 checks and misses hold by 3.1 ps and port register skew by 9.5 ps,
 both at one register, `enable_q`. The top's partitions are fed from a trunk
-along the distributor column and the top's tree shares one delay chain, which
-cut the failing endpoints after the clock tree from 176 to 16 in a trial
-(route-top-f: setup -36.9 ps, TNS -0.10 ns after the tree). That run stopped in
-detailed routing at 115 violations, most of them on M6, likely from M7 straps
-doubled for IR, which the flow has since put back; the current flow's top has
-not been routed. The top's IR is now taken at the bump points that the
-specification names, where route-top-e's grid drops 4.8 to 6.7%, and its M8
-straps are three times denser.
+along the distributor column and the top's tree shares one delay chain. The
+top's global routing now runs with M8 as the router's top layer under an
+obstruction, because the router otherwise closes M7 over the partitions and
+routes every top net round the partition stack; that cut the repair after
+global routing from 5,455 hold buffers and 56 minutes to 181 buffers and
+under five (runs/routing.rst, route-top-h and route-top-i). The top of the
+current flow, built on route-part-e's views (route-top-i), is routed and
+signed off: 23 checks pass, DRC and LVS among them, and it misses setup
+(-88.2 ps), hold (-11.6 ps), clock-pin slew and port register skew, data slew,
+static IR at the bumps (2.55%), two M6 shorts at the partitions' edge, and
+levels.
 
 RTL freeze: commit 0217378. After it, the flush assertion in the dwell control
 was armed only after a reset (commit b2f0ea5), because the top's gate-level
@@ -54,15 +57,15 @@ each run below.
 | Partition setup, SS | slack at least 0 | +10.4 ps | route-part-e |
 | Partition hold, FF | slack at least 0 | -3.1 ps, 1 endpoint (`enable_q`/SI) | route-part-e |
 | Partition port register skew, SS | at most 45.5 ps from the mean | 55.0 ps on 2 registers (`enable_q`) | route-part-e |
-| Top setup, SS | slack at least 0 | -140.2 ps, 247 endpoints, worst u_map.cell_q to u_map.update_sum_q | clean-a |
-| Top hold, FF | slack at least 0 | -15.6 ps, 2 endpoints | clean-a |
-| Top clock-pin slew, TT | at most 60 ps | 100.7 ps on 34 pins | clean-a |
-| Flat timing across the hierarchy | slack at least 0 | setup -223.8 ps, hold -15.6 ps in func; shift setup clean | clean-a |
+| Top setup, SS | slack at least 0 | -88.2 ps, 204 endpoints, worst u_map.pending_q to u_map.noise_q | route-top-i |
+| Top hold, FF | slack at least 0 | -11.6 ps, 20 endpoints | route-top-i |
+| Top clock-pin slew, TT | at most 60 ps | 126.2 ps on 20 pins | route-top-i |
+| Flat timing across the hierarchy | slack at least 0 | setup -158.8 ps in func, hold -11.6 ps in func and shift; shift setup +82.7 ps | route-top-i with route-part-e |
 | Partition clock skew, latency | | 116 ps, 430 ps | route-part-e |
-| Core skew across the hierarchy | at most 100 ps | 155.2 ps (partitions' means 36 ps apart on the tree builder's macro tree) | clean-a |
+| Core skew across the hierarchy | at most 100 ps | 161.7 ps (latency 570.1 to 731.7 ps) | route-top-i with route-part-e |
 | Partition static IR | 0.6% (its share of 2%) | 0.41% | route-part-e |
-| Top static IR | 1.4% (its share of 2%) | 2.47% fed over the M9 straps (clean-a); 6.71% (VDD) and 4.81% (VSS) at the bumps on the same grid (route-top-e) | clean-a, route-top-e |
-| DRC, LVS, routing | no marker beyond a stock block's | partition and top: 0 markers, LVS passing, 0 router violations | route-part-e, clean-a |
+| Top static IR | 1.4% (its share of 2%) | 2.55% (VDD) and 2.13% (VSS) at the bumps | route-top-i |
+| DRC, LVS, routing | no marker beyond a stock block's | partition: 0 markers, LVS passing, 0 router violations; top: 0 DRC markers, LVS passing, 2 router shorts on M6 | route-part-e, route-top-i |
 | Partition utilization | 54% | 53.8% at the floorplan, 58.0% routed | route-part-e |
 | Partition channels | at most 12 um | 11.50 um to the map strips, about 4 um between partitions | clean-a |
 | SLVT share | at most 32% of cells | partition 7.0%, top 4.8%, chip 6.7% | clean-a |
