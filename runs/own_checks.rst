@@ -308,3 +308,22 @@ The top's registers spread over 130.6 ps at SS and each partition over 114.2
 ps, and the partitions' means lie 36 ps apart (868.8 to 904.7 ps), so the
 chip's skew is 155.2 ps. Shift mode is clean for setup and misses hold by
 15.6 ps at FF on the same path as func (runs/clean_signoff.rst).
+
+route-top-i
+-----------
+
+``make own-checks`` and ``make scan-shift`` on route-top-i and the partition of
+route-part-e (the sign-off runs of both levels as inputs)::
+
+   flat_timing: FAIL worst setup -158.8 ps (func_SS), worst hold -11.6 ps (func_FF)
+   core_skew: FAIL skew 161.7 ps at SS, latency 570.1 to 731.7 ps, mean 679.3 ps (limit 100 ps)
+   floorplan_figures: FAIL partition utilization 58.0% (target 54 +-2), widest channel 11.50 um u_part1 to u_map.u_map_ram0.u_macro (limit 12 um)
+   slvt_share: PASS dpm_part 6.9%, dpm_top 4.5%, chip 6.7% (limit 32%)
+   idle_power: PASS idle 10.671 mW of sustained 83.005 mW at SS, 12.9% (TT 9.4%, limit 15%)
+   scan_shift: PASS 4 chains
+   scan_shift: PASS 19 chains
+
+Shift setup is +82.7 ps at SS, and hold misses by 11.6 ps at FF in both
+modes. The insertion delay fell from about 880 ps (clean-a) to 680 ps with
+the trunk and its single shared chain; the skew did not, and the registers
+that set its two ends were not looked up.
