@@ -68,15 +68,15 @@ each run below.
 | DRC, LVS, routing | no marker beyond a stock block's | partition: 0 markers, LVS passing, 0 router violations; top: 0 DRC markers, LVS passing, 2 router shorts on M6 | route-part-e, route-top-i |
 | Partition utilization | 54% | 53.8% at the floorplan, 58.0% routed | route-part-e |
 | Partition channels | at most 12 um | 11.50 um to the map strips, about 4 um between partitions | clean-a |
-| SLVT share | at most 32% of cells | partition 7.0%, top 4.8%, chip 6.7% | clean-a |
-| Idle power | at most 15% of full load, standard cells | 13.9% at SS (10.4% at TT) | clean-a |
+| SLVT share | at most 32% of cells | partition 6.9%, top 4.5%, chip 6.7% | route-top-i with route-part-e |
+| Idle power | at most 15% of full load, standard cells | 12.9% at SS (9.4% at TT) | route-top-i with route-part-e |
 | Throughput, block | at most 64 cycles per gate | 64 | bench `workload` |
 | Throughput, partition | at most 256 cycles per gate | 256 | bench `workload` |
 | Partition cells | 27,000 planned | 46,492 at synthesis (FFT_WIDTH 16), 50,509 placed | route-part-e |
 | Top cells | 14,000 planned | 21,248 at synthesis, 27,370 placed | clean-a |
 | RTL line and branch coverage | 90% each | partition 99.3% and 99.3%, top 99.0% and 98.2% | clean-a |
 | Mutants caught | 85% of 30, 70% of 20 in control | partition 28 of 30 and 18 of 20, top 28 of 30 and 15 of 20 (93% and 75%) | clean-a, runs/mutants.rst |
-| Scan shift through every chain | all chains | 4 of 4 in the partition, 19 of 19 at the top | clean-a, route-part-e |
+| Scan shift through every chain | all chains | 4 of 4 in the partition, 19 of 19 at the top | route-top-i, route-part-e |
 
 Runs are listed in runs/runs.rst, the routed runs are described in
 runs/routing.rst, the partition's ECO in runs/eco_part.rst and the clean
