@@ -165,3 +165,42 @@ session on route-part-e's final database and SPEF read it 55.0 ps late, as
 sign-off does. The stage routes the clock nets again with all others, so the
 lateness of ``enable_q`` appears only on the rerouted database, and a copy for
 it needs a round on that database. The trial was stopped before it routed.
+
+Two more trials (kept out of the flow)
+--------------------------------------
+
+Both started from route-part-e's routed database in a copy of the build, with
+the ECO stage changed; neither change is in ``flow/eco.tcl``.
+
+A fresh session on route-part-e's ECO database, extracting it with the
+platform's rules, read ``enable_q`` 55.0 ps after the mean (430.1 ps) and
+``wake_q`` 53.4 ps, with setup +10.37 and hold -3.10 ps, sign-off's figures.
+Both registers hang about 90 um from their leaf driver. An incremental
+round in a new session on that database (two copies, six nets' wires
+destroyed, detailed routing of the rest kept) was stopped with 431,534
+violations at 40% of the first iteration: the router takes every net that
+has a guide again, as found before.
+
+route-part-f: the stage also copied a tree buffer for port registers more
+than 44 ps late in its view before routing again, or more than 60 um from
+their driver. It made copies for ``enable_q`` and ``wake_q`` (36 and 34 ps
+late in that view), from ``core_clk_regs``, predicted 4 and -7 ps from the mean.
+Stage report: setup 12.25 to 14.37 ps, hold -5.06 to -3.40 ps, 40 minutes.
+Its whole sign-off (in the copy, where the lock was not found) left slack and
+clocks open::
+
+   fail hold/func/FF: -0.003402 ns (at least 0), u_fft.data_re[20]$_DFF_P_/QN to wake_delay_q$_DFF_P_/SI; 1 of 16109 endpoints miss
+   fail port_skew/func/SS/core_clk: 0.050222 ns (at most 0.04545), cfg_noise_thr_q[3]$_DFF_P_/CLK at 0.4803, mean 0.4301; 8 of 511 port registers over
+
+The two copied registers left the window's list, and eight ``cfg_``
+registers, which hang on the copies made for slow pins, went over it: the
+stage's view before routing again had put them under 44 ps, because an
+extracted net that a copy's input joins has no parasitics for the new branch.
+
+route-part-g: port registers more than 30 ps late, grouped by net within 20
+um (14 copies), registers on slow-pin copies judged by the same wire estimate,
+and a hold margin of 20 ps. The stage's own report after routing again read
+setup +9.99 ps and hold -5.46 ps, now on input-port paths
+(``smp_flush_q``/D, ``smp_end_q``/D), and 56,709 cells against 50,511 in
+route-part-e, which was not traced. The run was stopped before its final
+stage and sign-off, and the flow keeps route-part-e's ECO stage.
