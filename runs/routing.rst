@@ -610,9 +610,9 @@ over the stack.
 Not checked
 ===========
 
-The top on the views of the current partition flow (route-part-g) has not
-been routed; route-top-i used route-part-e's views. The top's ECO stage
-(``make eco-top``) has not run, and its incremental global routing does not
-open M7 over the partitions as the flow's global routing stage now does. The
-whole sign-off of a top built from a clean checkout is that of clean-a, on
-the flow of route-top-e (runs/clean_signoff.rst).
+The top's ECO stage (``make eco-top``) has not run, and its incremental global
+routing does not open M7 over the partitions as the flow's global routing
+stage now does. route-top-i was built in the working tree on the partition of
+route-part-e, which the current flow's partition stages reproduce; the whole
+sign-off of a top built from a clean checkout is that of clean-a, on the
+flow of route-top-e (runs/clean_signoff.rst).
