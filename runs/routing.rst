@@ -612,7 +612,8 @@ Not checked
 
 The top's ECO stage (``make eco-top``) has not run, and its incremental global
 routing does not open M7 over the partitions as the flow's global routing
-stage now does. route-top-i was built in the working tree on the partition of
-route-part-e, which the current flow's partition stages reproduce; the whole
+stage now does. route-top-i was built in the working tree on route-part-e, whose flow is the
+partition's current one; a clean rebuild of the partition was last compared
+with the working tree at route-part-d, and differed (clean-a). The whole
 sign-off of a top built from a clean checkout is that of clean-a, on the
 flow of route-top-e (runs/clean_signoff.rst).
