@@ -6,21 +6,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
-# the partitions' insertion delay, the midpoint of the rising clock tree paths in the slow timing view
-set view [open $::env(DPM_BLOCK_SLOW_LIBS)]
-set text [read $view]
-close $view
-foreach type {min max} {
-  set pattern [string map [list TYPE $type] {TYPE_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.eE]+)"\)}]
-  if {![regexp $pattern $text -> value]} {
-    error "no ${type}_clock_tree_path in $::env(DPM_BLOCK_SLOW_LIBS)"
-  }
-  dict set tree_path $type [expr {$value * 1e-12}]
-}
-set insertion [expr {([dict get $tree_path min] + [dict get $tree_path max]) / 2}]
-if {![regexp {cell\s*\(\s*"?(\w+)"?\s*\)} $text -> partition]} {
-  error "no cell in $::env(DPM_BLOCK_SLOW_LIBS)"
-}
+source [file join [file dirname [info script]] dpm_top_clock_tree.tcl]
 
 # trunk to the partitions
 # The plan's trunk runs along the distributor column from the core_clk pin to the four partitions' clock pins:
@@ -71,9 +57,7 @@ detailed_placement
 estimate_parasitics -placement
 
 # top's tree and partitions balanced
-# The view's clock tree paths carry no derate, while the arrivals that the balance reads carry the 5% late
-# derate of the SDC, so the insertion delay is derated the same way.
-set ::top_balance_insertion [expr {$insertion * 1e12 * 1.05}]
+set ::top_balance_insertion [::top_balance_view_insertion $::env(DPM_BLOCK_SLOW_LIBS)]
 source [file join [file dirname [info script]] dpm_top_clock_balance.tcl]
 set micron [$block getDbUnitsPerMicron]
 report_clock_skew -setup

@@ -1,5 +1,9 @@
 FLOW_HOME ?= /opt/orfs/flow
+# Threads of each level's steps. The results repeat at a fixed count, so each level keeps its own. The top
+# takes more, since its detailed routing is the longest step (1 h 39 min at 8 threads, route-top-j).
 FLOW_THREADS := 8
+FLOW_THREADS_dpm_part := 8
+FLOW_THREADS_dpm_top := 12
 FLOW_PLATFORM := build/platform/asap7
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
@@ -15,7 +19,7 @@ OPENROAD_RUN = openroad -no_init -exit -threads $(FLOW_THREADS)
 # run one of the own stages: level, script, stage name
 flow_stage = mkdir -p build/$(1)/logs && \
   DPM_SETTINGS=flow/$(1).tcl DPM_BUILD=build/$(1) PLATFORM_DIR=$(CURDIR)/$(FLOW_PLATFORM) \
-  $(OPENROAD_RUN) $(2) > build/$(1)/logs/$(3).log 2>&1 || { tail -n 30 build/$(1)/logs/$(3).log; exit 1; }
+  openroad -no_init -exit -threads $(FLOW_THREADS_$(1)) $(2) > build/$(1)/logs/$(3).log 2>&1 || { tail -n 30 build/$(1)/logs/$(3).log; exit 1; }
 
 .PHONY: platform synth-part floorplan-part place-part abstract-part synth-top floorplan-top place-top
 .PHONY: early-part early-top early check-floorplan check-floorplan-top pictures pictures-routed FORCE
@@ -117,7 +121,7 @@ build/%/3_stitch.odb: build/%/3_stitch.inputs.sha
 BACKEND_CONFIG := flow/backend.mk flow/pre_cts.tcl flow/post_cts.tcl flow/final_rc.tcl flow/restitch.tcl flow/clock_balance.tcl
 backend_results = build/$(1)/orfs/results/asap7/$(1)/base
 backend_stage = mkdir -p build/$(1)/logs $(call backend_results,$(1)) && \
-  $(BACKEND_ENV_$(1)) $(BACKEND_MAKE) DESIGN_CONFIG=$(CURDIR)/flow/backend.mk DPM_LEVEL=$(1) \
+  $(BACKEND_ENV_$(1)) $(BACKEND_MAKE) NUM_CORES=$(FLOW_THREADS_$(1)) DESIGN_CONFIG=$(CURDIR)/flow/backend.mk DPM_LEVEL=$(1) \
   WORK_HOME=$(CURDIR)/build/$(1)/orfs $(BACKEND_VARS_$(1)) $(2) \
   > build/$(1)/logs/$(3).log 2>&1 || { tail -n 30 build/$(1)/logs/$(3).log; exit 1; }
 
@@ -158,15 +162,23 @@ build/%/5_eco.inputs.sha: FORCE build/%/5_route.odb build/%/flow.sdc flow/eco.tc
 build/%/5_eco.odb: build/%/5_eco.inputs.sha
 	$(call flow_stage,$*,flow/eco.tcl,5_eco)
 
-# The partition finishes from the ECO's database. The top's ECO stage (make eco-top) is not yet in its chain:
-# it routes every net again, which takes over an hour there, and the top finishes from its routed database.
+# The top has an ECO stage of its own, which balances the clock on extracted parasitics and routes again
+# only the nets that it changed.
+build/dpm_top/5_eco.inputs.sha: FORCE build/dpm_top/5_route.odb build/dpm_top/flow.sdc flow/dpm_top_eco.tcl \
+  flow/dpm_top_clock_tree.tcl flow/liberty.tcl flow/dpm_top.tcl flow/dpm_top.mk
+	$(inputs_stamp)
+
+build/dpm_top/5_eco.odb: build/dpm_top/5_eco.inputs.sha
+	$(call flow_stage,dpm_top,flow/dpm_top_eco.tcl,5_eco)
+
+# Both levels finish from their ECO's database.
 FINAL_SOURCE_dpm_part := 5_eco
-FINAL_SOURCE_dpm_top := 5_route
+FINAL_SOURCE_dpm_top := 5_eco
 
 build/dpm_part/6_final.inputs.sha: FORCE build/dpm_part/5_eco.odb
 	$(inputs_stamp)
 
-build/dpm_top/6_final.inputs.sha: FORCE build/dpm_top/5_route.odb
+build/dpm_top/6_final.inputs.sha: FORCE build/dpm_top/5_eco.odb
 	$(inputs_stamp)
 
 build/%/6_final.odb: build/%/6_final.inputs.sha
@@ -217,7 +229,7 @@ build/dpm_top/3_place.inputs.sha: $(PART_ABSTRACT)/dpm_part_slow.lib $(PART_ABST
 floorplan-top: build/dpm_top/2_4_pdn.odb
 place-top: build/dpm_top/3_place.odb
 build/dpm_top/4_cts.inputs.sha: $(PART_ABSTRACT)/dpm_part_slow.lib $(PART_ABSTRACT)/dpm_part_fast.lib \
-  flow/dpm_top_pre_cts.tcl flow/dpm_top_post_cts.tcl flow/dpm_top_clock_balance.tcl
+  flow/dpm_top_pre_cts.tcl flow/dpm_top_post_cts.tcl flow/dpm_top_clock_tree.tcl flow/dpm_top_clock_balance.tcl
 
 # The top's own hooks take the partitions' clock pins off the tree builder's net and feed them from a trunk
 # along the distributor column, balance the top's tree and the trunk to the partitions' insertion delay, and
