@@ -22,7 +22,7 @@ check-cases:
 	diff -r -q tests/cases build/cases_check
 
 model-test:
-	$(PYTHON) -m pytest tests/model -q
+	$(PYTHON) -m pytest tests/model tests/scan_proof -q
 
 # simulation
 bench:

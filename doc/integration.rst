@@ -242,6 +242,16 @@ and loaded with 10 fF. Delays are at SS, 0.63 V, 100 C.
 In ``shift`` the ``reg_`` ports, ``reg_rst_n`` and bit 18 of the scan ports
 are timed against ``reg_clk`` and every other port against ``core_clk``.
 
+In ``func`` the core chains' ``scan_in`` bits (all but bit 18) have no setup
+check: ``scan_en`` is low in that mode, so no ``SI`` pin is sampled, and
+``shift`` times those paths. Their hold checks stay. The exception
+(``constraints/dpm_top_func_scan.sdc``) rests on a structural proof on the
+final netlists of both levels, ``make scan-input-proof``: each of these ports
+reaches only ``SI`` pins of scan flops, through buffers and inverters, each of
+those flops' ``SE`` follows ``scan_en`` through buffers, and the scan flop's
+next state with ``SE`` low does not depend on ``SI``. The written ``func`` SDC
+of the hand-off carries it.
+
 .. list-table:: ``dpm_part``
    :header-rows: 1
    :widths: 40 12 24 24

@@ -41,7 +41,7 @@ $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(1)/$(1)_%.lib): $(HANDOFF_DIR)/$(1)/$(1)_%.
 	$$(call handoff_session,$(1),flow/handoff_liberty.tcl,liberty_$$*,DPM_CORNER=$$*)
 
 $(HANDOFF_MODES:%=$(HANDOFF_DIR)/$(1)/$(1)_%.sdc): $(HANDOFF_DIR)/$(1)/$(1)_%.sdc: $(call handoff_database,$(1)) \
-  constraints/$(1)_%.sdc flow/handoff_sdc.tcl flow/handoff_timing.tcl flow/$(1).tcl
+  constraints/$(1)_%.sdc $(wildcard constraints/$(1)_func_*.sdc) flow/handoff_sdc.tcl flow/handoff_timing.tcl flow/$(1).tcl
 	$$(call handoff_session,$(1),flow/handoff_sdc.tcl,sdc_$$*,DPM_MODE=$$*)
 endef
 

@@ -5,6 +5,8 @@ source $::env(DPM_SETTINGS)
 set mode $::env(DPM_MODE)
 set corners {slow typical fast}
 set sdc constraints/${design}_$mode.sdc
+# the mode's further files, as sign-off reads them
+set extra_sdc [lsort [glob -nocomplain constraints/${design}_${mode}_*.sdc]]
 source flow/handoff_timing.tcl
 
 write_sdc -no_timestamp $views/${design}_$mode.sdc

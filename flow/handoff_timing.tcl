@@ -43,4 +43,9 @@ foreach corner $corners {
 # write_timing_model, the partition's clock-to-output at SS came out 29 ps short (545 against 574 ps on cm_req).
 set ::clock_tree_built 1
 read_sdc $sdc
+if {[info exists extra_sdc]} {
+  foreach file $extra_sdc {
+    read_sdc $file
+  }
+}
 set_propagated_clock [all_clocks]

@@ -1,4 +1,4 @@
-OWN_CHECKS := flat-timing core-skew floorplan-figures slvt-share idle-power
+OWN_CHECKS := flat-timing core-skew floorplan-figures slvt-share idle-power scan-input-proof
 
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -8,6 +8,15 @@ flat-timing:
 
 core-skew:
 	bash scripts/core_skew.sh
+
+# the functional mode's setup exception on the core chains' scan inputs (constraints/dpm_top_func_scan.sdc)
+SCAN_PROOF_LIBERTY := $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_SS_nldm_*.lib* \
+  $(FLOW_PLATFORM)/lib/NLDM/fakeram7_128x64.lib $(FLOW_PLATFORM)/lib/NLDM/fakeram7_2048x39.lib \
+  $(FLOW_PLATFORM)/lib/NLDM/fakeram_256x64.lib
+scan-input-proof: build/dpm_top/6_final.odb build/dpm_part/6_final.odb
+	$(PYTHON) scripts/scan_input_proof.py --top build/dpm_top/6_final.v --partition build/dpm_part/6_final.v \
+	  --liberty $(foreach pattern,$(SCAN_PROOF_LIBERTY),'$(pattern)') \
+	  --ports $(foreach bit,$(shell seq 0 17),'scan_in[$(bit)]')
 
 # final databases
 floorplan-figures:

@@ -73,6 +73,10 @@ if {[llength $unannotated]} {
 # The sessions time the routed tree, so the SDC measures port budgets from the mean register arrival.
 set ::clock_tree_built 1
 read_sdc constraints/dpm_top_${mode}.sdc
+# The mode's further files, as sign-off reads them (signoff/dpm_top.toml).
+foreach extra [lsort [glob -nocomplain constraints/dpm_top_${mode}_*.sdc]] {
+  read_sdc $extra
+}
 set_propagated_clock [all_clocks]
 # The spectra macros inside the partitions have a typical view only. The top's SDC derates its own macros,
 # so the partition's 10% is added here.
