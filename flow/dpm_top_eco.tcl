@@ -1,8 +1,7 @@
 # ECO on the top's routed database
-# The top's own ECO stage. It repairs on extracted parasitics and routes again only the nets that it changed,
-# in up to two rounds: the second runs where the first one's detailed routing moved the slack below zero.
-# The partition's ECO stage (eco.tcl) routes every net again, which at the top took as long as the first
-# detailed routing (1 h 39 min at 8 threads, route-top-j).
+# The top's own ECO stage. On extracted parasitics it balances the clock tree, copies tree buffers at slow
+# clock pins, repairs slew, setup and hold, and routes the design again. Routing only the changed nets, in a
+# second round where the first one moved the slack below zero, is written below but off (route_changed_only).
 source $::env(DPM_SETTINGS)
 source flow/liberty.tcl
 source flow/dpm_top_clock_tree.tcl

@@ -219,3 +219,97 @@ again by the time it is routed and extracted. It is not re-balanced after
 global routing. The worst flat setup path, ``access_addr[0]`` to
 ``u_reg_port.core_rdata_q[8]``, meets in the top's own sign-off, and the
 difference has not been traced.
+
+Top, route-top-k
+================
+
+Extracted against estimated arrivals
+------------------------------------
+
+A fresh timing session on route-top-j's final database read the mean arrival
+of each of the top's 441 leaf nets three ways at SS, with the tree unchanged:
+the placement estimate that the tree stage balances on
+(``set_wire_rc -clock -layer M5``), the global-route estimate, and the
+extracted SPEF. Against extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Estimate
+     - Leaf nets, mean arrivals
+     - Mean error
+     - Largest error
+   * - placement, as balanced
+     - 728.9 to 751.4 ps
+     - +32.1 ps
+     - +89.2 ps (the leaves behind ``_18163_``, the ``smp_`` port registers)
+   * - global route
+     - 726.8 to 781.8 ps
+     - +54.2 ps
+     - +104.9 ps
+   * - extracted
+     - 640.9 to 749.9 ps
+     -
+     -
+
+The error sits in the long tree wires: ``wire3608`` read 55.8 ps on the
+estimate and 36.0 ps extracted, the gate ``_34189_`` 58.9 and 41.2 ps, while
+the short chain buffers agreed within 1 ps. The four partition pins, reached
+by the trunk's short wires, moved by 14 ps only. Neither estimate can serve a
+balance to the 50 ps share, and the global-route one is further off than the
+placement one, so the balance after global routing that review finding K6
+asked for would not have held either.
+
+The correction to the route-top-j record: its worst flat setup path is not
+``access_addr[0]`` to ``u_reg_port.core_rdata_q[8]``, which meets flat by
++39.0 ps (its path group is printed first), but ``scan_in[1]`` to
+``u_part0/u_fft.u_stage2.delay_re[0][30]``/SI at -141.1 ps, in the functional
+mode: 454.5 ps of input budget after the mean arrival, 22.6 ps in the port
+buffer, 258 ps to the partition across the stack and about 160 ps of the
+partition's hold buffers at its scan input, captured by a flop whose clock
+arrives 107 ps before the mean.
+
+What route-top-k changes
+------------------------
+
+- The top's ECO stage (``flow/dpm_top_eco.tcl``) now runs in
+  ``make final-top``. On extracted parasitics it balances ``core_clk`` the way
+  the tree stage does, from the port down, towards the latest leaf: each tree
+  cell gets as many ``BUFx6f`` ahead of it as bring the latest leaf below it to
+  the tree's latest, with the buffer delay taken as the median of the tree
+  stage's chained balance buffers on the extracted database (16.4 ps at SS on
+  route-top-j), and the arrivals that follow computed from it. On route-top-j's
+  database that placed 103 buffers at 95 tree cells and computed the leaf nets
+  at 741.7 to 758.1 ps. The stage then copies tree buffers at slow clock pins,
+  repairs slew, setup (15 ps margin) and hold (10 ps margin), and routes every
+  net again.
+- Routing only the changed nets, with the other nets' wires kept, was tried on
+  route-top-j's database after that repair (538 nets): the router's first pass
+  read some 44,600 violations a fifth of the way through, with or without the
+  kept nets' guides, against 441 at the same point of route-top-j's full
+  route. The cause has not been
+  found, and the stage routes every net again.
+- The M7 pattern's phase puts a strap pair across the partitions' centre line,
+  where the static analysis draws each partition's whole current at one node
+  (its voltage report has one node for each partition, at x = 145.53 um). With
+  the first pair 1.0 um into the core the nearest VDD strap stood 1.3 um from
+  that node. The grid rebuilt with the new phase on route-top-j's placed and
+  routed database, analysed with the same static settings, read 1.15% on VDD
+  and 1.06% on VSS, against 1.49% and 1.55% with the old phase (which the
+  rebuild reproduced exactly).
+- In the functional mode the core chains' scan inputs lose their setup check
+  (``constraints/dpm_top_func_scan.sdc``): ``scan_en`` is low there, so no SI
+  pin is sampled. The balance moves the top's mean register arrival, which the
+  port budgets follow, by some 80 ps later, which would move the
+  ``scan_in[1]`` path of route-top-j from -4.4 ps to about -90 ps in the top's
+  own run. ``make scan-input-proof`` shows on the final netlists that the 18
+  ports reach only SI pins, through 96 buffers and inverters, that each of
+  those flops' SE follows ``scan_en`` through buffers, and that
+  ``SDFHx1_ASAP7_75t_L``'s next state with SE low does not depend on SI
+  (route-top-j with route-part-h); its tests fail on each kind of break.
+- The top's steps run at 12 threads, the partition's at 8.
+
+route-top-k's route log (``build/dpm_top/logs/5_route.log``) is incomplete: a
+second ``make`` started by mistake during its detailed routing began the same
+stage, wrote over the log and was stopped within two minutes; the first run
+went on unharmed.

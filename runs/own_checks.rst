@@ -4,7 +4,8 @@ Project's own checks
 
 Five scripts measure the targets that the sign-off command does not judge:
 flat timing across the hierarchy, core skew across the hierarchy, partition
-utilization and channel widths, the SLVT share and idle power. Each reads the
+utilization and channel widths, the SLVT share and idle power. A sixth proves
+the functional mode's one setup exception inside ``core_clk``. Each reads the
 final views, prints its figures and ends with one line, ``NAME: PASS ...`` or
 ``NAME: FAIL ...``, and exits non-zero on a fail. A missing file, a tool
 session that stops or times out, a warning that the script does not expect
@@ -39,6 +40,10 @@ check has its own target.
      - ``idle-power``
      - 15% of the sustained workload's standard-cell power at SS
      - ``IDLE_LIMIT_PCT``
+   * - ``scan_input_proof``
+     - ``scan-input-proof``
+     - every break of the proof below fails
+     -
 
 The limit variables exist to show a check failing. The limits themselves are
 the specification's.
@@ -105,6 +110,24 @@ the smallest of these latencies. Minimum, maximum and mean latency are printed
 for the chip and for each level. Clock gates and SRAM clock pins are not
 registers and are left out. A session is reused only while its inputs keep
 their size and time stamp.
+
+Scan input proof
+================
+
+``constraints/dpm_top_func_scan.sdc`` takes the setup checks from the core
+chains' ``scan_in`` ports off in the functional mode, where ``scan_en`` is
+low. ``scripts/scan_input_proof.py`` reads both final netlists (the top's and
+the partition's, defaults as above) and the SS Liberty of the cells and
+SRAMs, and shows three things: each of the 18 ports, followed through buffers
+and inverters and across the partition pins, reaches only ``SI`` pins of scan
+flops; the ``SE`` of each of those flops follows ``scan_en`` through
+non-inverting buffers, in the partition to its ``scan_en`` pin and at the top
+from each partition's ``scan_en`` pin to the port; and the flop's next state
+from its Liberty, with ``SE`` low, is the same for either ``SI``. Anything
+else that a port reaches, an ``SE`` behind any other cell, a net that nothing
+drives, an unknown cell or pin and a missing port each fail it.
+``tests/scan_proof`` runs it on small netlists in CI: the good pair passes,
+and each of those breaks fails with its own message.
 
 Floorplan figures
 =================

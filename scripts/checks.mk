@@ -13,8 +13,9 @@ core-skew:
 SCAN_PROOF_LIBERTY := $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_SS_nldm_*.lib* \
   $(FLOW_PLATFORM)/lib/NLDM/fakeram7_128x64.lib $(FLOW_PLATFORM)/lib/NLDM/fakeram7_2048x39.lib \
   $(FLOW_PLATFORM)/lib/NLDM/fakeram_256x64.lib
-scan-input-proof: build/dpm_top/6_final.odb build/dpm_part/6_final.odb
-	$(PYTHON) scripts/scan_input_proof.py --top build/dpm_top/6_final.v --partition build/dpm_part/6_final.v \
+scan-input-proof:
+	$(PYTHON) scripts/scan_input_proof.py --top $${TOP_NETLIST:-build/signoff/dpm_top/layout/final.v} \
+	  --partition $${PART_NETLIST:-build/signoff/dpm_part/layout/final.v} \
 	  --liberty $(foreach pattern,$(SCAN_PROOF_LIBERTY),'$(pattern)') \
 	  --ports $(foreach bit,$(shell seq 0 17),'scan_in[$(bit)]')
 

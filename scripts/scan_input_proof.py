@@ -6,8 +6,8 @@ off (constraints/dpm_top_func_scan.sdc). That exception holds only if each such 
 pins of scan flops, through buffers and inverters, and each of those flops' SE follows scan_en through
 non-inverting buffers, and if a scan flop's next state with SE low does not depend on SI. This script shows
 all three on the final netlists of the top and the partition, with the cells' functions read from their
-Liberty. It prints PROOF and exits 0 when all hold, and prints each break and exits 1 otherwise, also when a
-netlist, a cell or a port cannot be read.
+Liberty. Its last line is scan_input_proof: PASS and it exits 0 when all hold; otherwise it prints each break,
+ends with scan_input_proof: FAIL and exits 1, also when a netlist, a cell or a port cannot be read.
 """
 import argparse
 import glob
@@ -420,7 +420,7 @@ def main():
         if proof.si_pins == 0:
             proof.breaks.append("no SI pin was reached")
     except ProofError as error:
-        print("FAIL %s" % error)
+        print("scan_input_proof: FAIL %s" % error)
         return 1
     for line in proof.breaks:
         print("BREAK " + line)
@@ -428,10 +428,10 @@ def main():
         len(args.ports), proof.si_pins, " ".join(sorted(proof.flop_cells)) or "none",
         " ".join(sorted(proof.partition_inputs)) or "none", proof.buffers))
     if proof.breaks:
-        print("FAIL %d breaks" % len(proof.breaks))
+        print("scan_input_proof: FAIL %d breaks" % len(proof.breaks))
         return 1
-    print("PROOF the scan inputs reach only SI pins of scan flops whose SE follows %s, and those flops' next "
-          "state with SE low does not depend on SI" % args.enable)
+    print("scan_input_proof: PASS the scan inputs reach only SI pins of scan flops whose SE follows %s, and "
+          "those flops' next state with SE low does not depend on SI" % args.enable)
     return 0
 
 

@@ -97,7 +97,7 @@ def run(tmp_path, flop="SDF", se_buf="BUF", se1="se", part_en="part_en", top_d="
 def test_good_netlists_are_proved(tmp_path):
     code, out = run(tmp_path)
     assert code == 0, out
-    assert "PROOF" in out
+    assert "scan_input_proof: PASS" in out
     assert "SI pins 3" in out
 
 
