@@ -11,9 +11,27 @@ file mkdir $reports
 read_db $build/5_route.odb
 set block [ord::get_db_block]
 
-# routing layers and the partitions' edge strips, as for the detailed routing stage (dpm_top_pre_drt.tcl)
-# Without them the router takes every layer, M8 and M9 with the supply straps too.
-set_routing_layers -signal M2-M7 -clock M4-M7
+# routing layers and the partitions' edge strips
+# Global routing gets M8 as its top layer under an obstruction over the whole die, as in the global routing
+# stage (dpm_top_pre_grt.tcl): with M7 on top it blocks M7 over the partitions, and the incremental route of
+# the ECO then ended with congestion (GRT-0116). Detailed routing gets M2 to M7 and the obstruction goes,
+# as in dpm_top_pre_drt.tcl, whose strips along the partitions' east edges are already in the database.
+# Without the layer settings the router takes every layer, M8 and M9 with the supply straps too.
+source flow/dpm_top_pre_grt.tcl
+proc detailed_route_layers {} {
+  set removed 0
+  foreach obstruction [[ord::get_db_block] getObstructions] {
+    set layer [[$obstruction getBBox] getTechLayer]
+    if {$layer ne "NULL" && [$layer getName] eq "M8"} {
+      odb::dbObstruction_destroy $obstruction
+      incr removed
+    }
+  }
+  if {$removed != 1} {
+    error "expected one M8 obstruction from global routing, found $removed"
+  }
+  set_routing_layers -signal M2-M7 -clock M4-M7
+}
 set strips 0
 set partitions 0
 foreach inst [$block getInsts] {
@@ -433,6 +451,7 @@ proc eco_round {round} {
   }
   puts "ECO round $round: $clock_buffers clock buffers, $new_cells new, $resized resized and $moved moved cells,\
     $routed nets to route"
+  detailed_route_layers
   detailed_route -output_drc $reports/5_eco_drc_$round.rpt -verbose 1
   return [dict create balance_buffers $balance_buffers clock_buffers $clock_buffers new $new_cells resized $resized moved $moved nets $routed]
 }
@@ -449,6 +468,7 @@ if {$::route_changed_only} {
   extract $build/5_eco.spef
   set middle [timing_report "round 1" $reports/5_eco_round1.rpt]
   if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0 || [dict get $middle slew_over] > 0} {
+    source flow/dpm_top_pre_grt.tcl
     lappend rounds [eco_round 2]
   }
 }

@@ -164,7 +164,7 @@ build/%/5_eco.odb: build/%/5_eco.inputs.sha
 
 # The top has an ECO stage of its own, which balances the clock on extracted parasitics and routes again
 # only the nets that it changed.
-build/dpm_top/5_eco.inputs.sha: FORCE build/dpm_top/5_route.odb build/dpm_top/flow.sdc flow/dpm_top_eco.tcl \
+build/dpm_top/5_eco.inputs.sha: FORCE build/dpm_top/5_route.odb build/dpm_top/flow.sdc flow/dpm_top_eco.tcl flow/dpm_top_pre_grt.tcl \
   flow/dpm_top_clock_tree.tcl flow/liberty.tcl flow/dpm_top.tcl flow/dpm_top.mk
 	$(inputs_stamp)
 

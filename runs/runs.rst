@@ -402,6 +402,42 @@ plus the macros. Overflow is global routing's, DRC the sign-off deck's markers b
      - 0
      - not run (0 router violations)
      - 69,511
+   * - leaves-top-j
+     - dpm_top
+     - route-top-j's final database in a fresh session: leaf arrivals on the placement estimate, the global-route estimate and the extracted SPEF; the estimates read 32 and 54 ps late on average and up to 89 and 105 ps (clock_tree.rst)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - grid-phase-top-j
+     - dpm_top
+     - route-top-j's database with its grid rebuilt, the M7 pattern's phase moved by 1.634 um, same static analysis: 1.15% VDD and 1.06% VSS (old phase rebuilt: 1.49% and 1.55%)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - eco-top-j-trial
+     - dpm_top
+     - the top's ECO stage on route-top-j's routed database with only the changed nets routed again (538 nets after balance and repair): some 44,600 router violations a fifth into the first pass, with or without the other nets' guides; stopped, and the stage routes every net again
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - cts-part-i-trial
+     - dpm_part
+     - tree stage on route-part-h's placement with a BUFx12f tree and input hold repaired against 15 ps instead of 30 ps: 1,625 hold buffers (1,823), leaves 454.2 to 474.5 ps (457.4 to 477.6), 33 um2 less cell area, 0.23 points of utilization; no full run
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records: `first synthesis and width <part_synthesis.rst>`_, `first
 placements <placement.rst>`_, `late dwell tag <dwell_tag.rst>`_, `checks
