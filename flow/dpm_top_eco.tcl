@@ -429,7 +429,13 @@ proc eco_round {round} {
       dict set changed $name 1
     }
   }
-  global_route -end_incremental
+  if {$::route_changed_only} {
+    global_route -end_incremental
+  } else {
+    # This closes the incremental session; every guide is drawn again below. On route-top-k's database the
+    # incremental route alone ended with congestion (GRT-0116), where the global routing stage had none.
+    global_route -end_incremental -allow_congestion
+  }
 
   # detailed routing
   # In a new session the router takes every net that has a guide. With route_changed_only the changed nets
@@ -451,6 +457,11 @@ proc eco_round {round} {
   }
   puts "ECO round $round: $clock_buffers clock buffers, $new_cells new, $resized resized and $moved moved cells,\
     $routed nets to route"
+  if {!$::route_changed_only} {
+    # global routing of every net with the wires gone, with the global routing stage's settings
+    pin_access
+    global_route -congestion_iterations 30 -verbose
+  }
   detailed_route_layers
   detailed_route -output_drc $reports/5_eco_drc_$round.rpt -verbose 1
   return [dict create balance_buffers $balance_buffers clock_buffers $clock_buffers new $new_cells resized $resized moved $moved nets $routed]
