@@ -697,6 +697,14 @@ registers share the buffers ahead of their tree's root, and the trunk gets
 buffers only where a partition is early. As in the partition, the balance is
 made at SS only.
 
+That balance reads the placement estimate, which on the routed top put the
+leaves behind long tree wires up to 89 ps later than extraction did
+(route-top-j; the global-route estimate was further off). The top's ECO stage
+therefore balances ``core_clk`` once more on the routed and extracted
+database, the same way from the port down towards the latest leaf, with the
+buffer delay measured on the extracted chains, before it repairs timing and
+routes the design again.
+
 The only signals between the domains are the register handshake and the
 register reset. The request (``reg_clk`` to ``core_clk``) and the acknowledge
 (back) each pass a two-flop synchronizer (``dpm_sync2``). Address, write data

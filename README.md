@@ -116,15 +116,18 @@ and checks that the withdrawn memory shape appears nowhere in the build.
 partition's routed views), runs the whole `signoff run` on each, the scan shift
 simulation through every chain of the final netlists (`make scan-shift`) and
 the project's own checks (`make own-checks`: flat timing across the hierarchy,
-core skew, utilization and channels, SLVT share, idle power), and the
+core skew, utilization and channels, SLVT share, idle power, and the
+structural proof behind the functional mode's setup exception on the scan
+inputs), and the
 withdrawn-shape check. It took 4 hours 15 minutes on eight threads, with other
 flows on the machine (clean-a).
 
 Other targets: `make cases` (vectors from `model/gen_cases.py`), `make bench`
 (all bench runs in Verilator), `make place-part`, `make place-top`,
 `make eco-part` (the ECO stage on the routed partition, which `make
-final-part` runs first), `make eco-top` (the same stage on the routed top,
-which its final step does not yet take), `make final-part`, `make final-top`, `make
+final-part` runs first), `make eco-top` (the top's own ECO stage, which balances the clock on
+extracted parasitics, repairs and routes again, and which `make final-top`
+runs first), `make final-part`, `make final-top`, `make
 pictures-routed PYTHON=$PYTHON_EXE`.
 
 `make handoff` writes every hand-off view of both levels from their routed
