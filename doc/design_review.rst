@@ -400,3 +400,19 @@ Status after route-part-h and route-top-j
 - K11: the specification's Clock trees section was rewritten from route-part-h.
 - K1, K6, K7 and K8 stay open. K1 needs a tree with level-matched branches,
   which has not been built.
+
+Status after route-top-k
+------------------------
+
+- K6: the balances are now checked. On route-top-j the placement estimate put
+  the top's leaves 32 ps later than extraction on average and up to 89 ps, and
+  the global-route estimate 54 ps and up to 105 ps, so the check after global
+  routing that K6 asked for would have read the wrong figures. The top's ECO
+  stage instead measures the leaves and the partition pins on the routed and
+  extracted database and balances them again; route-top-k's core skew reads
+  58.8 ps at SS and 58.9 ps at FF (own check), its top registers spread
+  58.8 ps. The partition's own balance is still not measured again after
+  routing; its sign-off reads 31.2 ps of skew there (route-part-h).
+- K3: the ECO's balance is made at SS; FF reads 58.9 ps of core skew on
+  route-top-k.
+- K1, K4, K7 and K8 stay open.

@@ -313,3 +313,100 @@ route-top-k's route log (``build/dpm_top/logs/5_route.log``) is incomplete: a
 second ``make`` started by mistake during its detailed routing began the same
 stage, wrote over the log and was stopped within two minutes; the first run
 went on unharmed.
+
+route-top-k
+-----------
+
+route-top-k has the stage inputs of commit 710f055 and was built on
+route-part-h's views. Its tree stage repeated route-top-j's exactly (the same
+balance log, 514 buffers, leaf nets at 728.9 to 751.4 ps on the placement
+estimate, 74 hold buffers); the grid differs in the M7 phase, and detailed
+routing ended with no violation. The ECO stage's first two runs stopped at the
+global route of the repaired design (GRT-0116, congestion), once on M2 to M7
+and once on M2 to M8 under the die-wide obstruction, both as incremental
+routes; the third routes every net globally again and passed. Its report
+(``build/dpm_top/reports/5_eco.rpt``, the flow's SDC, both corners loaded)::
+
+    figure                   before          after
+    setup (ps)               -39.98         -17.97
+    hold (ps)                -14.69          -5.51
+    TNS (ps)                 -71.18         -44.93
+    clock slew (ps)            94.9           57.3
+    pins over                    32              0
+    cells                     25837          26166
+    round 1: 108 balance buffers, 4 clock buffers, 331 new, 10 resized and 0 moved cells, 27387 nets routed again
+    0 router violations after the last round, 107 minutes
+
+The balance read the leaf nets at 644.5 to 742.3 ps extracted and placed 108
+buffers at 103 tree cells (16.4 ps a buffer). The flow's SDC still times the
+scan inputs in the functional mode, and its setup figure is
+``u_part0/scan_in[0]``. Before routing, the repair met hold to +1.9 ps against
+its 10 ps margin; routing every net again moved it to -5.5 ps.
+
+Sign-off (``build/signoff/top_k``, the whole run, and
+``build/signoff/top_k_pend``, ``--only crossings,clocks,ir,slack,electrical,levels``
+after the pending rows and the scan-input crossing entry were written) and the
+own checks, against route-top-j:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-top-j
+     - route-top-k
+   * - Setup, SS
+     - -28.6 ps, 3 endpoints
+     - +5.0 ps
+   * - Hold, SS
+     - +0.2 ps
+     - -5.5 ps, 2 endpoints (``u_moment.sum_vv_q[24]`` to ``res_take_q[1]``/SI)
+   * - Hold, FF
+     - -6.9 ps, 7 endpoints
+     - -2.8 ps, 3 endpoints (``u_map.write_q[29]`` to the map RAM's ``wd_in[29]``)
+   * - Clock-pin slew, TT (limit 60 ps)
+     - 103.7 ps on 31 pins
+     - 55.4 ps
+   * - Port register skew, SS (limit 45.5 ps)
+     - 43.3 ps
+     - 14.9 ps
+   * - Data pins over the slew limit, SS
+     - 4
+     - 5, worst ``_26521_/B1`` at 0.371 ns
+   * - Static IR, VDD and VSS (limit 1.4%)
+     - 1.49% and 1.55%
+     - 1.15% and 1.06%
+   * - Router violations
+     - 0
+     - 0
+   * - Core skew, SS (own check, limit 100 ps)
+     - 114.0 ps
+     - 58.8 ps (716.9 to 775.7 ps)
+   * - Core skew, FF
+     - 60.7 ps
+     - 58.9 ps
+   * - Top registers' spread, SS
+     - 110 ps (640.7 to 750.5 ps)
+     - 58.8 ps (716.9 to 775.7 ps)
+   * - Flat setup, SS
+     - -141.1 ps (a scan input)
+     - -18.0 ps
+   * - Flat hold
+     - -6.9 ps
+     - -5.5 ps at SS, -2.8 ps at FF
+   * - Idle power, SS (limit 15%)
+     - 13.1%
+     - 13.4%
+
+The four partitions span 736.9 to 770.5 ps at SS and the top's registers
+716.9 to 775.7 ps; the earliest is ``u_regs.count_low_q[2][8]`` and the latest
+``res_take_q[1]``, the capture end of the SS hold miss. The flat setup miss is
+``cfg_smooth_q[0][0]`` of the top to ``u_part3/cfg_smooth_q[0]``: after the
+top's wire it passes nine of the partition's hold buffers at that input (about
+230 ps). The top's own run meets it; the gap is of the size of the 5% derate
+on the partition's own clock tree and input chain, which the view's arcs do
+not carry, and it has not been traced further.
+
+What stays open at the top is hold on five endpoints and slew on five pins
+that the full route after the ECO's repair moved. A second round on the
+rerouted database needs another full route (107 minutes), since routing only
+the changed nets did not work.

@@ -372,3 +372,23 @@ modelled only the smallest clock gate and the partition's tree now sizes its
 gates up; the larger gates got the same model. Shift setup is +39.0 ps at SS.
 At SS the four partitions' registers span 721.7 to 754.7 ps and the top's
 640.7 to 750.5 ps; at FF the whole chip spans 60.7 ps.
+
+route-top-k
+-----------
+
+The scripts called directly on route-top-k's whole sign-off run
+(``TOP_NETLIST`` and ``TOP_PARASITICS`` from ``build/signoff/top_k``) and
+route-part-h's::
+
+   flat_timing: FAIL worst setup -18.0 ps (func_SS), worst hold -5.5 ps (func_SS)
+   core_skew: PASS skew 58.9 ps at FF, latency 434.7 ps at u_map.clear_active_q$_SDFF_PP1_/CLK to 493.6 ps at m_axis_tdata[21]$_DFF_P_/CLK, mean 462.9 ps (limit 100 ps)
+   floorplan_figures: FAIL partition utilization 57.2% (target 54 +-2), widest channel 11.50 um u_part1 to u_map.u_map_ram0.u_macro (limit 12 um)
+   slvt_share: PASS dpm_part 6.7%, dpm_top 5.1%, chip 6.5% (limit 32%)
+   idle_power: PASS idle 10.158 mW of sustained 75.994 mW at SS, 13.4% (TT 9.9%, limit 15%)
+   scan_input_proof: PASS the scan inputs reach only SI pins of scan flops whose SE follows scan_en, and those flops' next state with SE low does not depend on SI
+   scan_shift: PASS 19 chains
+
+Core skew at SS reads 58.8 ps (716.9 ps at ``u_regs.count_low_q[2][8]`` to
+775.7 ps at ``res_take_q[1]``); the check's last line names the larger of the
+two corners. Flat setup in shift is +46.3 ps. The partition's scan shift was
+not run again, since its netlist is route-part-h's.

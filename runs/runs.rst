@@ -402,6 +402,15 @@ plus the macros. Overflow is global routing's, DRC the sign-off deck's markers b
      - 0
      - not run (0 router violations)
      - 69,511
+   * - route-top-k
+     - dpm_top
+     - stage inputs of commit 710f055 on route-part-h's views; M7 phase across the partitions' centre line; ECO stage in make final-top (balance on extracted parasitics, 108 buffers; repair; every net routed again, 107 minutes); whole sign-off: 24 checks pass, DRC among them (1,822 s); then crossings, clocks, ir and levels pass with the pending rows and the scan-input crossing entry brought up to date; hold and data slew open
+     - +5.0
+     - 0.00
+     - -5.5 (SS), -2.8 (FF)
+     - 0
+     - 0
+     - 69,550
    * - leaves-top-j
      - dpm_top
      - route-top-j's final database in a fresh session: leaf arrivals on the placement estimate, the global-route estimate and the extracted SPEF; the estimates read 32 and 54 ps late on average and up to 89 and 105 ps (clock_tree.rst)
@@ -449,7 +458,7 @@ partition <eco_part.rst>`_, `make signoff from a clean checkout
 <clean_signoff.rst>`_.
 
 ``signoff.csv`` is written by ``signoff run signoff/NAME.toml --record``: the
-partition's rows by route-part-h (``--only size,placement,slack,clocks,power,routing,ir,electrical --record``), the top's by route-top-i (``--only
-size,placement,slack,power,routing --record``; the other rows are clean-a's). The pictures are drawn by ``scripts/layout_picture.py``
+partition's rows by route-part-h (``--only size,placement,slack,clocks,power,routing,ir,electrical --record``), the top's by route-top-k (``--only
+size,placement,slack,power,routing,exceptions,clocks,ir,electrical --record``; the other rows are clean-a's). The pictures are drawn by ``scripts/layout_picture.py``
 from the final DEF, with the command of ``make pictures-routed``: the
-partition of route-part-h and the top of route-top-i.
+partition of route-part-h and the top of route-top-k (drawn 600 pixels wide).

@@ -15,7 +15,7 @@ FIFO.
 
 ![routed partition (route-part-h), M4 to M6](runs/dpm_part_routed.png)
 
-![routed top (route-top-j), M4 to M7](runs/dpm_top_routed.png)
+![routed top (route-top-k), M4 to M7](runs/dpm_top_routed.png)
 
 The partition is signed off; the top is not, and nothing has yet been signed
 off from a clean checkout. route-part-h, built on the current flow, reads
@@ -24,19 +24,22 @@ after the tree builder has run, by measured chains of buffers, which brought
 the clock pins from 116 ps to 31 ps apart; the plan asks for a tree that meets
 its share by design, and that one has not been built.
 
-The top of the current flow on route-part-h's views (route-top-j) is routed to
-GDS with no router violation. Its stage inputs, RTL included, are those of
-commit 6d9e2b7 and match the current commit. Its sign-off run left out DRC,
-the function checks and the equivalence, on the mistaken reading that the RTL
-had moved past its netlist; the function checks on this RTL pass in CI
-(ci-c252ec6), and a second run on route-top-j passes equivalence, gate-level
-simulation and the RTL checks. DRC has not run on it. The first run passes LVS, routing, levels, port register skew and
-13 checks in all, and misses setup by 28.6 ps on three port paths, hold by
-6.9 ps at FF on seven endpoints, clock-pin slew (31 pins), data slew (4 pins)
-and static IR (1.49% and 1.55% against the top's 1.4% share; 1.81% and 1.87%
-with the partition's drop, inside the 2% per rail). The own checks miss flat
-setup (-141.1 ps) and hold (-6.9 ps), core skew (114.0 ps at SS, 60.7 ps at
-FF) and partition utilization (57.2%). Every miss is listed in
+The top of the current flow (route-top-k, stage inputs of commit 710f055, on
+route-part-h's views) is routed to GDS with no router violation. Its ECO stage,
+now part of `make final-top`, balances the top's clock once more on extracted
+parasitics, repairs and routes every net again. Its whole sign-off run passes
+24 checks, DRC (0 markers beyond a stock block's), LVS, equivalence,
+gate-level simulation, routing, power, levels and goals among them, and setup
+meets at every corner (+5.0 ps at SS); clock-pin slew (55.4 ps), port register
+skew (14.9 ps) and static IR (1.15% and 1.06% against the top's 1.4% share)
+pass in a second run with the pending rows brought up to date, as does the
+crossing check with the entry for the scan inputs. Hold misses by 5.5 ps at SS
+and 2.8 ps at FF on five endpoints, and five data pins are over the slew
+limit: the full route after the ECO's repair moved them. The own checks pass
+core skew (58.8 ps at SS, from 114.0 ps), the SLVT share, idle power, scan
+shift through all 19 chains and the scan input proof, and miss flat timing
+(setup -18.0 ps on a top-to-partition path that the top's own run meets, and
+the same hold) and partition utilization (57.2%). Every miss is listed in
 `signoff/pending` with its figure and cause. The last `make signoff` from a
 clean checkout is clean-a, on an older flow (runs/clean_signoff.rst).
 
@@ -56,8 +59,8 @@ came from this path); the distributor raises no flush wake while the map
 clears, which had held every partition's root gate open through a clear; and
 a commanded clear waits for padded beats, which could otherwise overrun
 clutter updates waiting behind it and put one dwell's data into another's
-records. No latency or record timing changed. route-top-j's netlist holds all
-three: its synthesis read the distributor as committed in 6d9e2b7.
+records. No latency or record timing changed. The netlist of route-top-j and
+route-top-k holds all three: its synthesis read the distributor as committed in 6d9e2b7.
 
 ## Targets and results
 
@@ -66,28 +69,28 @@ three: its synthesis read the distributor as committed in 6d9e2b7.
 | Partition setup, SS | slack at least 0 | +16.7 ps | route-part-h |
 | Partition hold, FF | slack at least 0 | +7.9 ps | route-part-h |
 | Partition port register skew, SS | at most 45.5 ps from the mean | 16.8 ps | route-part-h |
-| Top setup, SS | slack at least 0 | -28.6 ps, 3 endpoints, worst u_part0/scan_out[3] to the scan_out[3] port | route-top-j |
-| Top hold, FF | slack at least 0 | -6.9 ps, 7 endpoints | route-top-j |
-| Top clock-pin slew, TT | at most 60 ps | 103.7 ps on 31 pins | route-top-j |
-| Top port register skew, SS | at most 45.5 ps from the mean | 43.3 ps | route-top-j |
-| Top data slew, SS | at most 320 ps | 4 pins over, worst 353 ps | route-top-j |
-| Flat timing across the hierarchy | slack at least 0 | setup -141.1 ps in func, hold -6.9 ps in func and shift; shift setup +39.0 ps | route-top-j with route-part-h |
+| Top setup, SS | slack at least 0 | +5.0 ps | route-top-k |
+| Top hold, SS and FF | slack at least 0 | -5.5 ps at SS (2 endpoints), -2.8 ps at FF (3 endpoints) | route-top-k |
+| Top clock-pin slew, TT | at most 60 ps | 55.4 ps | route-top-k |
+| Top port register skew, SS | at most 45.5 ps from the mean | 14.9 ps | route-top-k |
+| Top data slew, SS | at most 320 ps | 5 pins over, worst 371 ps | route-top-k |
+| Flat timing across the hierarchy | slack at least 0 | setup -18.0 ps in func, hold -5.5 ps (SS) and -2.8 ps (FF) in both modes; shift setup +46.3 ps | route-top-k with route-part-h |
 | Partition clock skew, latency | at most 50 ps inside a partition (plan) | 31.2 ps, 395.5 ps | route-part-h |
-| Core skew across the hierarchy | at most 100 ps | 114.0 ps at SS (640.7 ps at the top's smp_coef[10] to 754.7 ps in a partition), 60.7 ps at FF | route-top-j with route-part-h |
+| Core skew across the hierarchy | at most 100 ps | 58.8 ps at SS (716.9 ps at the top's u_regs.count_low_q[2][8] to 775.7 ps at res_take_q[1]), 58.9 ps at FF | route-top-k with route-part-h |
 | Partition static IR | 0.6% (its share of 2%) | 0.32% | route-part-h |
-| Top static IR | 1.4% (its share of 2%) | 1.49% (VDD) and 1.55% (VSS) at the bumps; with the partition's 0.32%, 1.81% and 1.87% | route-top-j |
-| DRC, LVS, routing | no marker beyond a stock block's | partition: DRC, LVS and routing passing; top: LVS and routing passing, no router violation, DRC not run on route-top-j (0 markers on route-top-i) | route-part-h, route-top-j |
+| Top static IR | 1.4% (its share of 2%) | 1.15% (VDD) and 1.06% (VSS) at the bumps; with the partition's 0.32%, 1.47% and 1.38% | route-top-k |
+| DRC, LVS, routing | no marker beyond a stock block's | both levels: DRC, LVS and routing passing, no router violation | route-part-h, route-top-k |
 | Partition utilization | 54% | 53.8% at the floorplan, 57.2% routed | route-part-h |
-| Partition channels | at most 12 um | 11.50 um to the map strips, 3.94 to 4.13 um between partitions | route-top-j |
-| SLVT share | at most 32% of cells | partition 6.7%, top 5.3%, chip 6.5% | route-top-j with route-part-h |
-| Idle power | at most 15% of full load, standard cells | 13.1% at SS (9.6% at TT) | route-top-j with route-part-h |
+| Partition channels | at most 12 um | 11.50 um to the map strips, 3.94 to 4.13 um between partitions | route-top-k |
+| SLVT share | at most 32% of cells | partition 6.7%, top 5.1%, chip 6.5% | route-top-k with route-part-h |
+| Idle power | at most 15% of full load, standard cells | 13.4% at SS (9.9% at TT) | route-top-k with route-part-h |
 | Throughput, block | at most 64 cycles per gate | 64 (bench `workload`) | ci-c252ec6 |
 | Throughput, partition | at most 256 cycles per gate | 256 (bench `workload`) | ci-c252ec6 |
 | Partition cells | 27,000 estimated by the requirements; 46,500 in the corrected plan | 46,492 at synthesis (FFT_WIDTH 16), 49,874 placed | route-part-h |
-| Top cells | 14,000 estimated by the requirements; 21,300 in the corrected plan | 20,658 at synthesis, 25,773 placed | route-top-j |
+| Top cells | 14,000 estimated by the requirements; 21,300 in the corrected plan | 20,658 at synthesis, 26,159 placed | route-top-k |
 | RTL line and branch coverage | 90% each | partition 99.3% and 99.3%, top 99.1% and 98.2% | ci-c252ec6 |
 | Mutants caught | 85% of 30, 70% of 20 in control | partition 28 of 30 and 18 of 20 (93% and 90%), top 27 of 30 and 15 of 20 (90% and 75%) | ci-c252ec6, runs/mutants.rst |
-| Scan shift through every chain | all chains | 4 of 4 in the partition, 19 of 19 at the top | route-part-h, route-top-j |
+| Scan shift through every chain | all chains | 4 of 4 in the partition, 19 of 19 at the top | route-part-h, route-top-k |
 
 Runs are listed in runs/runs.rst, the routed runs are described in
 runs/routing.rst, the partition's ECO in runs/eco_part.rst and the clean
