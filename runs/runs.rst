@@ -402,6 +402,15 @@ plus the macros. Overflow is global routing's, DRC the sign-off deck's markers b
      - 0
      - not run (0 router violations)
      - 69,511
+   * - eco-top-k (first two)
+     - dpm_top
+     - the ECO stage on route-top-k's routed database, stopped after the repair by GRT-0116 (congestion) in the incremental global route, once on M2 to M7 and once on M2 to M8 under the die-wide obstruction; the stage then routes every net globally again
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - route-top-k
      - dpm_top
      - stage inputs of commit 710f055 on route-part-h's views; M7 phase across the partitions' centre line; ECO stage in make final-top (balance on extracted parasitics, 108 buffers; repair; every net routed again, 107 minutes); whole sign-off: 24 checks pass, DRC among them (1,822 s); then crossings, clocks, ir and levels pass with the pending rows and the scan-input crossing entry brought up to date; hold and data slew open
@@ -411,6 +420,24 @@ plus the macros. Overflow is global routing's, DRC the sign-off deck's markers b
      - 0
      - 0
      - 69,550
+   * - ci-710f055
+     - both
+     - .ci/run on a clean clone of commit 710f055 with an empty HOME (40 minutes, at low priority beside route-top-k's ECO stage); the scan-proof tests among the model tests; 9 passed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ci-cd1628c
+     - both
+     - .ci/run on a clean clone of commit cd1628c with an empty HOME (32 minutes); 9 passed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - leaves-top-j
      - dpm_top
      - route-top-j's final database in a fresh session: leaf arrivals on the placement estimate, the global-route estimate and the extracted SPEF; the estimates read 32 and 54 ps late on average and up to 89 and 105 ps (clock_tree.rst)

@@ -21,7 +21,7 @@ The partition is signed off; the top is not, and nothing has yet been signed
 off from a clean checkout. route-part-h, built on the current flow, reads
 SIGNOFF PASS with 29 checks passing (runs/clock_tree.rst). Its tree is balanced
 after the tree builder has run, by measured chains of buffers, which brought
-the clock pins from 116 ps to 31 ps apart; the plan asks for a tree that meets
+the clock pins from 116 ps (route-part-e) to 31 ps (route-part-h) apart; the plan asks for a tree that meets
 its share by design, and that one has not been built.
 
 The top of the current flow (route-top-k, stage inputs of commit 710f055, on
@@ -35,8 +35,9 @@ skew (14.9 ps) and static IR (1.15% and 1.06% against the top's 1.4% share)
 pass in a second run with the pending rows brought up to date, as does the
 crossing check with the entry for the scan inputs. Hold misses by 5.5 ps at SS
 and 2.8 ps at FF on five endpoints, and five data pins are over the slew
-limit: the full route after the ECO's repair moved them. The own checks pass
-core skew (58.8 ps at SS, from 114.0 ps), the SLVT share, idle power, scan
+limit: the full route after the ECO's repair moved them (sign-off runs top_k and
+top_k_pend, runs/clock_tree.rst). The own checks on route-top-k with route-part-h pass
+core skew (58.8 ps at SS, from 114.0 ps on route-top-j), the SLVT share, idle power, scan
 shift through all 19 chains and the scan input proof, and miss flat timing
 (setup -18.0 ps on a top-to-partition path that the top's own run meets, and
 the same hold) and partition utilization (57.2%). Every miss is listed in
@@ -46,7 +47,8 @@ clean checkout is clean-a, on an older flow (runs/clean_signoff.rst).
 RTL freeze: commit 0217378. After it, the flush assertion in the dwell control
 was armed only after a reset (commit b2f0ea5), because the top's gate-level
 runs start the partitions from random states; the logic is the same, and the
-synthesized mapping moved by 23 um2. The outline is 360.045 by 240.03 um (3:2,
+synthesized mapping moved by 23 um2 (route-part-c against the frozen netlist,
+runs/routing.rst). The outline is 360.045 by 240.03 um (3:2,
 86,422 um2; earlier records gave 360.855 by 240.57 um, which the flow never
 built), with partitions of 265.14 by 54.81 um (see the specification,
 section Floorplan), and the flow holds both. runs/runs.rst names the flow of
@@ -87,7 +89,7 @@ route-top-k holds all three: its synthesis read the distributor as committed in 
 | Throughput, block | at most 64 cycles per gate | 64 (bench `workload`) | ci-c252ec6 |
 | Throughput, partition | at most 256 cycles per gate | 256 (bench `workload`) | ci-c252ec6 |
 | Partition cells | 27,000 estimated by the requirements; 46,500 in the corrected plan | 46,492 at synthesis (FFT_WIDTH 16), 49,874 placed | route-part-h |
-| Top cells | 14,000 estimated by the requirements; 21,300 in the corrected plan | 20,658 at synthesis, 26,159 placed | route-top-k |
+| Top cells | 14,000 estimated by the requirements; 21,300 in the corrected plan | 20,651 at synthesis (sign-off's count), 26,159 placed | route-top-k |
 | RTL line and branch coverage | 90% each | partition 99.3% and 99.3%, top 99.1% and 98.2% | ci-c252ec6 |
 | Mutants caught | 85% of 30, 70% of 20 in control | partition 28 of 30 and 18 of 20 (93% and 90%), top 27 of 30 and 15 of 20 (90% and 75%) | ci-c252ec6, runs/mutants.rst |
 | Scan shift through every chain | all chains | 4 of 4 in the partition, 19 of 19 at the top | route-part-h, route-top-k |
