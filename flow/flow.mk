@@ -23,7 +23,7 @@ flow_stage = mkdir -p build/$(1)/logs && \
 
 .PHONY: platform synth-part floorplan-part place-part abstract-part synth-top floorplan-top place-top
 .PHONY: early-part early-top early check-floorplan check-floorplan-top pictures pictures-routed FORCE
-.PHONY: stitch-part cts-part route-part eco-part final-part stitch-top cts-top route-top eco-top final-top
+.PHONY: stitch-part cts-part route-part eco-part final-part stitch-top cts-top route-top eco-top swap-top final-top
 
 # content stamps
 # A stage depends on a stamp of its inputs, which is rewritten only when their sha256 changes, so a touch or
@@ -171,14 +171,27 @@ build/dpm_top/5_eco.inputs.sha: FORCE build/dpm_top/5_route.odb build/dpm_top/fl
 build/dpm_top/5_eco.odb: build/dpm_top/5_eco.inputs.sha
 	$(call flow_stage,dpm_top,flow/dpm_top_eco.tcl,5_eco)
 
-# Both levels finish from their ECO's database.
+# threshold-voltage swaps on the top's routed database
+# The top's ECO stage routes every net again, which moved hold and slew past its repair (route-top-k). The
+# swap stage repairs what is left with swaps between the cells' threshold-voltage flavours, which share a
+# footprint, so that nothing is placed or routed again (flow/swap.tcl).
+build/dpm_top/5_eco.spef: build/dpm_top/5_eco.odb
+
+build/dpm_top/5_swap.inputs.sha: FORCE build/dpm_top/5_eco.odb build/dpm_top/5_eco.spef build/dpm_top/flow.sdc \
+  flow/swap.tcl flow/liberty.tcl flow/dpm_top.tcl build/dpm_part/abstract/dpm_part_slow.lib build/dpm_part/abstract/dpm_part_fast.lib
+	$(inputs_stamp)
+
+build/dpm_top/5_swap.odb: build/dpm_top/5_swap.inputs.sha
+	export DPM_SWAP_SOURCE=5_eco; $(call flow_stage,dpm_top,flow/swap.tcl,5_swap)
+
+# The partition finishes from its ECO's database, the top from the swap stage's.
 FINAL_SOURCE_dpm_part := 5_eco
-FINAL_SOURCE_dpm_top := 5_eco
+FINAL_SOURCE_dpm_top := 5_swap
 
 build/dpm_part/6_final.inputs.sha: FORCE build/dpm_part/5_eco.odb
 	$(inputs_stamp)
 
-build/dpm_top/6_final.inputs.sha: FORCE build/dpm_top/5_eco.odb
+build/dpm_top/6_final.inputs.sha: FORCE build/dpm_top/5_swap.odb
 	$(inputs_stamp)
 
 build/%/6_final.odb: build/%/6_final.inputs.sha
@@ -248,6 +261,7 @@ stitch-top: build/dpm_top/3_stitch.odb
 cts-top: build/dpm_top/4_cts.odb
 route-top: build/dpm_top/5_route.odb
 eco-top: build/dpm_top/5_eco.odb
+swap-top: build/dpm_top/5_swap.odb
 final-top: build/dpm_top/6_final.odb
 
 # early sign-off of constraints and taps
@@ -290,8 +304,11 @@ build/pictures/%_routed.png: build/%/6_final.odb scripts/layout_picture.py
 	  $(PICTURE_LEFS) $(PICTURE_LEFS_$*)
 
 # stage databases and stamps stay for the checks and for reruns of later stages
+# The swap stage's database and the ECO's parasitics are named in explicit rules and stay without this list.
+# Listed here while they did not exist yet, they made make 4.4 rebuild the top's synthesis for reasons that
+# its debug output calls unknown.
 FLOW_STAGES := 1_synth 2_1_floorplan 2_2_pins 2_3_macros 2_4_pdn 2_5_scan 3_place 3_stitch 4_cts 5_1_grt 5_route 5_eco \
-  6_final
+  5_swap 6_final
 .SECONDARY: $(foreach level,dpm_part dpm_top,$(addprefix build/$(level)/,1_synth.v 2_1_floorplan.odb 2_2_pins.odb \
   2_3_macros.odb 2_4_pdn.odb 2_5_scan.odb flow.sdc 3_place.odb 3_stitch.odb 4_cts.odb 5_1_grt.odb 5_route.odb \
   5_eco.odb 6_final.odb 6_final.gds 6_final.spef $(addsuffix .inputs.sha,$(FLOW_STAGES))))
