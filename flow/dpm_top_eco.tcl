@@ -373,7 +373,9 @@ proc eco_round {round} {
   set clock_buffers [repair_clock_pins]
 
   # slew, capacitance and fanout
-  repair_design
+  # Routing every net again lengthened some: route-top-k's repair mended 7 slew violations here and the
+  # routed database had 5 others, up to 0.371 ns against 0.32 ns. The repair keeps 10% of the limit free.
+  repair_design -slew_margin 10
 
   # setup and hold repair
   # Sign-off loads one corner at a time and reads port paths a few ps worse than this session. The setup
