@@ -66,30 +66,31 @@ set plain [input_slacks]
 
 write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
 
-# offsets: for each input, check and edge, the constraint's change at each transition
-set offsets [dict create]
-set largest -1e9
-set smallest 1e9
-# A slack of an input without a timed path is INF (or not a number), and such an input has no constraint.
+# The constraint's change at each transition, for an input and a check at one edge. A slack of an input
+# without a timed path is INF, or not a number, and such an input has no constraint in the model.
 proc finite {value} {
   expr {[string is double -strict $value] && abs($value) < 1e30}
 }
-dict for {port slacks} $plain {
-  dict for {property value} $slacks {
-    if {![finite $value]} continue
-    set row {}
-    foreach transition $transitions {
-      set other [dict get $derated $transition $port $property]
-      if {![finite $other]} {
-        error "$port $property: no slack at a $transition ps transition"
-      }
-      set offset [expr {$value - $other}]
-      lappend row $offset
-      set largest [expr {max($largest, $offset)}]
-      set smallest [expr {min($smallest, $offset)}]
-    }
-    dict set offsets $port $property $row
+set largest -1e9
+set smallest 1e9
+proc offsets {port property} {
+  global plain derated transitions largest smallest corner
+  set value [dict get $plain $port $property]
+  if {![finite $value]} {
+    error "$port $property: no slack without derates in the $corner view's session"
   }
+  set row {}
+  foreach transition $transitions {
+    set other [dict get $derated $transition $port $property]
+    if {![finite $other]} {
+      error "$port $property: no slack at a $transition ps transition in the $corner view's session"
+    }
+    set offset [expr {$value - $other}]
+    lappend row $offset
+    set largest [expr {max($largest, $offset)}]
+    set smallest [expr {min($smallest, $offset)}]
+  }
+  return $row
 }
 
 # The view: a table template, each input's transition limit and its constraint tables.
@@ -129,11 +130,10 @@ foreach line $lines {
     set edge $transition
     set line "${indent}${edge}_constraint(input_transition)$rest"
   } elseif {$check ne "" && [regexp {^(\s*values\(")([-0-9.eE]+)("\);.*)$} $line -> head value tail]} {
-    set property slack_${check}_$edge
-    if {![dict exists $offsets $pin $property]} {
-      error "no offsets for $pin $property in the $corner view"
+    if {![dict exists $plain $pin]} {
+      error "no slacks for $pin in the $corner view's session"
     }
-    set values [lmap offset [dict get $offsets $pin $property] {format %.5f [expr {$value + $offset}]}]
+    set values [lmap offset [offsets $pin slack_${check}_$edge] {format %.5f [expr {$value + $offset}]}]
     set line "$head[join $values {, }]$tail"
     incr patched
   } elseif {$check ne "" && [regexp {values\(|constraint\(} $line]} {
