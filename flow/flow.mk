@@ -211,7 +211,7 @@ PART_VIEWS := $(addprefix $(PART_ABSTRACT)/,dpm_part.lef dpm_part_fast.lib dpm_p
 ABSTRACT_SOURCE ?= 6_final
 
 build/dpm_part/abstract.inputs.sha: FORCE build/dpm_part/$(ABSTRACT_SOURCE).odb flow/dpm_part.tcl flow/abstract.tcl \
-  constraints/dpm_part_func.sdc
+  flow/view_constraints.tcl constraints/dpm_part_func.sdc
 	$(inputs_stamp)
 
 $(PART_VIEWS) &: build/dpm_part/abstract.inputs.sha

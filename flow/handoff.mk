@@ -37,7 +37,7 @@ $(HANDOFF_DIR)/$(1)/work/liberty.sdc: constraints/$(1)_func.sdc
 	sed '/set_driving_cell/d' $$< > $$@
 
 $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(1)/$(1)_%.lib): $(HANDOFF_DIR)/$(1)/$(1)_%.lib: $(call handoff_database,$(1)) \
-  $(HANDOFF_DIR)/$(1)/work/liberty.sdc flow/handoff_liberty.tcl flow/handoff_timing.tcl flow/$(1).tcl
+  $(HANDOFF_DIR)/$(1)/work/liberty.sdc flow/handoff_liberty.tcl flow/view_constraints.tcl flow/handoff_timing.tcl flow/$(1).tcl
 	$$(call handoff_session,$(1),flow/handoff_liberty.tcl,liberty_$$*,DPM_CORNER=$$*)
 
 $(HANDOFF_MODES:%=$(HANDOFF_DIR)/$(1)/$(1)_%.sdc): $(HANDOFF_DIR)/$(1)/$(1)_%.sdc: $(call handoff_database,$(1)) \

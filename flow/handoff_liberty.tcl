@@ -32,4 +32,6 @@ if {$corner eq "typical"} {
   close $report
 }
 
-write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
+# the timing model with its input constraints
+set view_lib $views/${design}_$corner.lib
+source flow/view_constraints.tcl
