@@ -505,6 +505,18 @@ functional SDC without ``set_driving_cell``, which the model would otherwise
 count into every arc. The top's models read the partition's models of the
 same corner. The models hold the boundary arcs of the functional mode.
 
+The timing model that OpenROAD writes gives each input one setup and one hold
+constraint, taken without the SDC's 5% derates and at an ideal input edge.
+``flow/view_constraints.tcl`` therefore reads each input's slack once as the
+model is taken and then with the derates at input transitions of 5, 20, 40,
+80, 160 and 320 ps, and writes each constraint as a table over the input's
+transition (template ``input_transition``) with the difference added. Each
+input also carries ``max_transition : 320``, the kit's limit, so that the
+driving level keeps its edges inside the table. The partition's views for the
+top's flow are written the same way (``flow/abstract.tcl``). The clock-to-
+output arcs are left as the model gives them: the SDC of the level that reads
+the view derates them as cell delays.
+
 The kit has one extraction corner (a single rules file,
 ``rcx_patterns.rules``), so one SPEF for each level serves SS, TT and FF. Only
 the cells change between corners, and the wires keep the same resistance and

@@ -703,7 +703,31 @@ leaves behind long tree wires up to 89 ps later than extraction did
 therefore balances ``core_clk`` once more on the routed and extracted
 database, the same way from the port down towards the latest leaf, with the
 buffer delay measured on the extracted chains, before it repairs timing and
-routes the design again.
+routes the design again. Routing every net again moves some paths once more
+(route-top-k ended with hold at -5.5 ps and five pins over the slew limit), so
+a last stage swaps cells between the kit's threshold-voltage flavours, which
+share one footprint and one set of pins: a cell on the data path of an
+endpoint below 3 ps of hold goes to a slower flavour, and the driver of a pin
+over its slew limit, or a cell on a path below 3 ps of setup, to a faster one.
+Each swap stays only where the whole design's timing allows it. The stage
+places and routes nothing.
+
+The partition's timing views are written from its routed database with one
+corner loaded in each session and from an SDC without the port driving cell.
+The timing model gives each input one setup and one hold constraint, taken
+without the SDC's derates and at an ideal input edge. At the top the clock-to-
+output arcs are derated as cell delays, as in flat timing, but an input's
+constraint stands for the partition's own data path less its own clock path,
+and the top drove some partition inputs over long wires with edges of up to
+579 ps (route-top-k). With views written that way the top met a path into
+``u_part3``'s ``cfg_smooth`` inputs with 83 ps to spare that flat timing
+missed by 18 ps. Each input's
+constraints in the views are therefore tables over the input's transition
+(5 to 320 ps), read with the derates, and each input carries the kit's
+320 ps transition limit, which the top's repair and sign-off then hold its
+drivers to. With these views the top's own timing of that path reads -37 ps
+on route-top-k, 19 ps below flat timing's -18 ps with the input's edge at
+379 ps, beyond the table.
 
 The only signals between the domains are the register handshake and the
 register reset. The request (``reg_clk`` to ``core_clk``) and the acknowledge
