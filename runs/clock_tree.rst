@@ -410,3 +410,63 @@ What stays open at the top is hold on five endpoints and slew on five pins
 that the full route after the ECO's repair moved. A second round on the
 rerouted database needs another full route (107 minutes), since routing only
 the changed nets did not work.
+
+swap-top-k
+----------
+
+swap-top-k is route-top-k's ECO database taken through the swap stage
+(``flow/swap.tcl``, commit b2b12cb) and the final stage by ``make
+final-top``. The stage's own report (``build/dpm_top/reports/5_swap.rpt``,
+the flow's SDC with both corners loaded, the ECO's extracted parasitics)::
+
+    figure                         before          after
+    setup (ps)                     -13.86         -13.86
+    hold (ps)                       -5.51           3.08
+    TNS (ps)                       -32.58         -32.58
+    slew pins over                      5              2
+    worst slew slack           _26521_/B1     _26521_/B1
+    12 swaps: 5 to a slower flavour, 7 to a faster one, 0 minutes
+
+The five slower swaps are registers on the hold paths (``u_moment.sum_vv_q[24]``,
+``u_map.write_q[29]`` and ``[31]``, ``moment_take[1]``,
+``m_axis_tdata[63]``, each L to R); the faster ones are the drivers of the
+slew pins (``place3139`` BUFx2 L to SL, ``_28447_``, ``_28443_`` and
+``_28435_`` INVx3 R to SL in two steps each). The setup figure of the flow's
+SDC is again ``u_part0/scan_in[0]``, which sign-off does not time in the
+functional mode; the stage keeps it from getting worse and does not chase it.
+
+The whole sign-off run (``build/signoff/top_k_swap``) passes 28 checks,
+DRC, LVS, equivalence and gate-level simulation among them::
+
+    SIGNOFF FAIL dpm_top (not signed off): 28 passed; failed: slack; open: electrical; not applicable: frozen, antenna, rebuilt, faults
+    fail pending/*: nothing fails under the pending row dpm_top:slack: remove the row
+    fail slew/func/SS: 2 pins over; worst _26521_/B1 0.3473 ns (at most 0.32), u_dist.s2_flush_q$_SDFF_PN0_/D 0.3228 ns (at most 0.32)
+    figures: ... setup_slack_ns=0.005021 hold_slack_ns=0.003514 ...
+
+Setup is +5.0 ps and hold +3.5 ps at every corner; the slack check failed only
+on the pending row that nothing fails under any more, which is removed. The
+two slew pins sit on nets that the floorplan makes long. ``map_read_data[26]``
+stands beside the map RAMs in the south of the east column (342.2, 54.8 um)
+and feeds the register read multiplexer ``_26521_`` at (343.5, 221.1 um)
+through one BUFx2 that placement put beside the register. The flush request
+leaves the map controller (``place2284``, 314.4, 205.7 um) for the distributor
+(``u_dist.s2_flush_q``, 2.3, 121.8 um) through two repeaters, the last of
+which stands in a partition channel 190 um (Manhattan) from its load. A swap
+cannot make either driver stronger.
+
+The flat setup miss traced
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's own timing of ``cfg_smooth_q[0][0]`` to ``u_part3``'s
+``cfg_smooth[0]`` (route-top-k, SS, sign-off's parasitics) gives 83.2 ps of
+slack against flat timing's -18.0 ps. A view written with and without the
+SDC's derates is the same file (views-part-h-trial), and the partition's input
+constraint is taken at an ideal edge while the top's edge at that pin is
+379 ps: ``place3217`` (BUFx3) drives it over the top's wire, and 10% of the
+528 partition input pins on route-top-k see edges over 307 ps, up to 579 ps.
+With views whose input constraints are tables over the input transition,
+read with the derates (commit e599e97), the top's own timing of the same path
+on the same database reads -37.3 ps, and hold at the partitions' inputs stays
+at +23.2 ps (SS) and +22.3 ps (FF). Flat timing is 19 ps above that figure;
+the input's edge lies beyond the table's last point (320 ps), where the timer
+extrapolates.

@@ -474,6 +474,51 @@ plus the macros. Overflow is global routing's, DRC the sign-off deck's markers b
      - 
      - 
      - 
+   * - views-part-h-trial
+     - dpm_part
+     - route-part-h's slow view written with and without the SDC's derates: the same file; then with input constraints as tables over the input transition, read with the derates (commit e599e97): setup constraints up 39 to 53 ps at an ideal edge; route-top-k's own timing at SS of the path that flat timing missed by 18 ps goes from +83.2 ps to -37.3 ps, hold at the partitions' inputs +23.2 ps (SS) and +22.3 ps (FF)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - swap-top-k
+     - dpm_top
+     - route-top-k's ECO database through the swap stage (commit b2b12cb, 12 swaps) and the final stage; whole sign-off (top_k_swap): 28 checks pass, DRC among them; slack fails only on its pending row, which is removed; 2 data pins over the slew limit
+     - +5.0
+     - 0.00
+     - +3.5
+     - 0
+     - 0
+     - 
+   * - cts-part-j-trial
+     - dpm_part
+     - tree stage on route-part-h's placement with the kit's hold buffers (HB1xp67 to HB4xp67) freed for the hold repair: 821 HB cells, 83.8 um2, against 1,823 BUFx2, 132.9 um2; cell area 7,241.9 against 7,290.9 um2 (49 um2, 0.34 points of utilization); worst setup +0.10 ps; no full run
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - eco-top-k-route-trial
+     - dpm_top
+     - two slew repairs on route-top-k's ECO database (place3139 to BUFx6f, a BUFx6f before u_dist.s2_flush_q), only the four changed nets' wires removed and every guide kept: detailed routing took up every net; the first run was stopped in its first pass, a second one on the swap stage's database is recorded in clock_tree.rst
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ci-2a238ec
+     - both
+     - .ci/run on a clean clone of commit 2a238ec with an empty HOME (about 35 minutes, at low priority beside route-top-l and a sign-off run); 9 passed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records: `first synthesis and width <part_synthesis.rst>`_, `first
 placements <placement.rst>`_, `late dwell tag <dwell_tag.rst>`_, `checks
