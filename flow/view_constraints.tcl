@@ -72,6 +72,7 @@ set index [join [lmap transition $transitions {format %.5f $transition}] ", "]
 set pin ""
 set check ""
 set edge ""
+set tables 0
 set patched 0
 set limited 0
 set output {}
@@ -100,6 +101,7 @@ foreach line $lines {
   } elseif {$check ne "" && [regexp {^(\s*)(rise|fall)_constraint\(scalar\)(.*)$} $line -> indent transition rest]} {
     set edge $transition
     set line "${indent}${edge}_constraint(input_transition)$rest"
+    incr tables
   } elseif {$check ne "" && [regexp {^(\s*values\(")([-0-9.eE]+)("\);.*)$} $line -> head value tail]} {
     if {![dict exists $plain $pin]} {
       error "no slacks for $pin in the $corner view's session"
@@ -112,9 +114,9 @@ foreach line $lines {
   }
   lappend output $line
 }
-set expected [expr {4 * [llength [lsearch -all -regexp $lines {timing_type : setup_rising;}]]}]
-if {$patched != $expected} {
-  error "wrote $patched constraint tables in the $corner view, expected $expected"
+# Every constraint table that the model has (a rise and a fall one for most checks) is rewritten.
+if {$tables == 0 || $patched != $tables} {
+  error "wrote $patched of $tables constraint tables in the $corner view"
 }
 set stream [open $view_lib w]
 puts -nonewline $stream [join $output "\n"]
