@@ -15,7 +15,7 @@ FIFO.
 
 ![routed partition (route-part-h), M4 to M6](runs/dpm_part_routed.png)
 
-![routed top (route-top-k), M4 to M7](runs/dpm_top_routed.png)
+![routed top (route-top-k; swap-top-k has the same layout), M4 to M7](runs/dpm_top_routed.png)
 
 The partition is signed off; the top is not, and nothing has yet been signed
 off from a clean checkout. route-part-h, built on the current flow, reads
@@ -24,25 +24,26 @@ after the tree builder has run, by measured chains of buffers, which brought
 the clock pins from 116 ps (route-part-e) to 31 ps (route-part-h) apart; the plan asks for a tree that meets
 its share by design, and that one has not been built.
 
-The top of the current flow (route-top-k, stage inputs of commit 710f055, on
-route-part-h's views) is routed to GDS with no router violation. Its ECO stage,
-now part of `make final-top`, balances the top's clock once more on extracted
-parasitics, repairs and routes every net again. Its whole sign-off run passes
-24 checks, DRC (0 markers beyond a stock block's), LVS, equivalence,
-gate-level simulation, routing, power, levels and goals among them, and setup
-meets at every corner (+5.0 ps at SS); clock-pin slew (55.4 ps), port register
-skew (14.9 ps) and static IR (1.15% and 1.06% against the top's 1.4% share)
-pass in a second run with the pending rows brought up to date, as does the
-crossing check with the entry for the scan inputs. Hold misses by 5.5 ps at SS
-and 2.8 ps at FF on five endpoints, and five data pins are over the slew
-limit: the full route after the ECO's repair moved them (sign-off runs top_k and
-top_k_pend, runs/clock_tree.rst). The own checks on route-top-k with route-part-h pass
-core skew (58.8 ps at SS, from 114.0 ps on route-top-j), the SLVT share, idle power, scan
-shift through all 19 chains and the scan input proof, and miss flat timing
-(setup -18.0 ps on a top-to-partition path that the top's own run meets, and
-the same hold) and partition utilization (57.2%). Every miss is listed in
-`signoff/pending` with its figure and cause. The last `make signoff` from a
-clean checkout is clean-a, on an older flow (runs/clean_signoff.rst).
+The top's latest database with a whole sign-off run is swap-top-k: route-top-k (stage inputs
+of commit 710f055, on route-part-h's views), whose ECO stage balances the
+top's clock once more on extracted parasitics, repairs and routes every net
+again, then taken through the swap stage (commit b2b12cb), which repairs what
+the full route moved by swaps between threshold-voltage flavours of one
+footprint and routes nothing. Its whole sign-off run passes 28 checks, DRC,
+LVS, equivalence, gate-level simulation, routing, power, IR, clocks, levels and
+goals among them, with setup +5.0 ps and hold +3.5 ps at every corner; two data
+pins stay over the slew limit (347 and 323 ps against 320 ps) on nets that the
+floorplan makes long, which a swap cannot mend and which are pending (runs
+top_k_swap and top_k_swap_pend, runs/clock_tree.rst). The own checks on it with
+route-part-h pass core skew, the SLVT share, idle power, scan shift through all
+19 chains and the scan input proof, and miss flat timing (setup -18.0 ps,
+hold -1.9 ps) and partition utilization (57.2%). The flat setup miss comes
+from the partition's timing views, whose input constraints carried no derate
+and assumed an ideal edge; views with derated constraints over the input
+transition are committed (commit e599e97), and route-top-l is the top built on
+them. Every miss is listed in `signoff/pending` with its figure and cause. The
+last `make signoff` from a clean checkout is clean-a, on an older flow
+(runs/clean_signoff.rst).
 
 RTL freeze: commit 0217378. After it, the flush assertion in the dwell control
 was armed only after a reset (commit b2f0ea5), because the top's gate-level
@@ -71,20 +72,20 @@ route-top-k holds all three: its synthesis read the distributor as committed in 
 | Partition setup, SS | slack at least 0 | +16.7 ps | route-part-h |
 | Partition hold, FF | slack at least 0 | +7.9 ps | route-part-h |
 | Partition port register skew, SS | at most 45.5 ps from the mean | 16.8 ps | route-part-h |
-| Top setup, SS | slack at least 0 | +5.0 ps | route-top-k |
-| Top hold, SS and FF | slack at least 0 | -5.5 ps at SS (2 endpoints), -2.8 ps at FF (3 endpoints) | route-top-k |
-| Top clock-pin slew, TT | at most 60 ps | 55.4 ps | route-top-k |
-| Top port register skew, SS | at most 45.5 ps from the mean | 14.9 ps | route-top-k |
-| Top data slew, SS | at most 320 ps | 5 pins over, worst 371 ps | route-top-k |
-| Flat timing across the hierarchy | slack at least 0 | setup -18.0 ps in func, hold -5.5 ps (SS) and -2.8 ps (FF) in both modes; shift setup +46.3 ps | route-top-k with route-part-h |
+| Top setup, SS | slack at least 0 | +5.0 ps | swap-top-k |
+| Top hold, SS and FF | slack at least 0 | +3.5 ps (route-top-k before the swap stage: -5.5 ps at SS, -2.8 ps at FF) | swap-top-k |
+| Top clock-pin slew, TT | at most 60 ps | 55.4 ps | swap-top-k |
+| Top port register skew, SS | at most 45.5 ps from the mean | 14.9 ps | swap-top-k |
+| Top data slew, SS | at most 320 ps | 2 pins over, 347 and 323 ps (route-top-k: 5 pins, worst 371 ps) | swap-top-k |
+| Flat timing across the hierarchy | slack at least 0 | setup -18.0 ps in func, hold -1.9 ps at FF in both modes; shift setup +46.3 ps | swap-top-k with route-part-h |
 | Partition clock skew, latency | at most 50 ps inside a partition (plan) | 31.2 ps, 395.5 ps | route-part-h |
 | Core skew across the hierarchy | at most 100 ps | 58.8 ps at SS (716.9 ps at the top's u_regs.count_low_q[2][8] to 775.7 ps at res_take_q[1]), 58.9 ps at FF | route-top-k with route-part-h |
 | Partition static IR | 0.6% (its share of 2%) | 0.32% | route-part-h |
-| Top static IR | 1.4% (its share of 2%) | 1.15% (VDD) and 1.06% (VSS) at the bumps; with the partition's 0.32%, 1.47% and 1.38% | route-top-k |
-| DRC, LVS, routing | no marker beyond a stock block's | both levels: DRC, LVS and routing passing, no router violation | route-part-h, route-top-k |
+| Top static IR | 1.4% (its share of 2%) | 1.15% (VDD) and 1.06% (VSS) at the bumps; with the partition's 0.32%, 1.47% and 1.38% | route-top-k, swap-top-k |
+| DRC, LVS, routing | no marker beyond a stock block's | both levels: DRC, LVS and routing passing, no router violation | route-part-h, swap-top-k |
 | Partition utilization | 54% | 53.8% at the floorplan, 57.2% routed | route-part-h |
 | Partition channels | at most 12 um | 11.50 um to the map strips, 3.94 to 4.13 um between partitions | route-top-k |
-| SLVT share | at most 32% of cells | partition 6.7%, top 5.1%, chip 6.5% | route-top-k with route-part-h |
+| SLVT share | at most 32% of cells | partition 6.7%, top 5.2%, chip 6.5% | swap-top-k with route-part-h |
 | Idle power | at most 15% of full load, standard cells | 13.4% at SS (9.9% at TT) | route-top-k with route-part-h |
 | Throughput, block | at most 64 cycles per gate | 64 (bench `workload`) | ci-c252ec6 |
 | Throughput, partition | at most 256 cycles per gate | 256 (bench `workload`) | ci-c252ec6 |
@@ -131,8 +132,8 @@ Other targets: `make cases` (vectors from `model/gen_cases.py`), `make bench`
 (all bench runs in Verilator), `make place-part`, `make place-top`,
 `make eco-part` (the ECO stage on the routed partition, which `make
 final-part` runs first), `make eco-top` (the top's own ECO stage, which balances the clock on
-extracted parasitics, repairs and routes again, and which `make final-top`
-runs first), `make final-part`, `make final-top`, `make
+extracted parasitics, repairs and routes again), `make swap-top` (the swap stage after it,
+which `make final-top` runs first), `make final-part`, `make final-top`, `make
 pictures-routed PYTHON=$PYTHON_EXE`.
 
 `make handoff` writes every hand-off view of both levels from their routed
