@@ -501,8 +501,9 @@ hand-off sessions are kept in ``LEVEL/work/``.
 Each Liberty model is written in an OpenROAD session that has only its own
 corner loaded, because with several corners loaded the fast model takes the
 slow clock-to-output. The session reads the final SPEF first and then the
-functional SDC without ``set_driving_cell``, which the model would otherwise
-count into every arc. The top's models read the partition's models of the
+functional SDC without ``set_driving_cell`` and ``set_load``, which the model
+would otherwise count into every arc (with the 10 fF output load the
+partition's clock-to-output at FF came out 13 ps late at the top's own load). The top's models read the partition's models of the
 same corner. The models hold the boundary arcs of the functional mode.
 
 The timing model that OpenROAD writes gives each input one setup and one hold
@@ -514,8 +515,14 @@ transition (template ``input_transition``) with the difference added. Each
 input also carries ``max_transition : 320``, the kit's limit, so that the
 driving level keeps its edges inside the table. The partition's views for the
 top's flow are written the same way (``flow/abstract.tcl``). The clock-to-
-output arcs are left as the model gives them: the SDC of the level that reads
-the view derates them as cell delays.
+output arcs are derated as cell delays by the SDC of the level that reads the
+view. The model keeps one table for each of them, taken from the latest path;
+in the fast view, where hold binds, each output's tables are moved to its
+earliest path by the difference measured without derates (up to 26 ps on
+route-part-h), and the slow and typical views keep the latest path, where
+setup binds. With both changes the top's own hold on the path from
+``u_part1/res_sum_hh[2]`` reads -2.7 ps at FF on swap-top-k, against flat
+timing's -1.9 ps, where the views without them gave +22.3 ps.
 
 The kit has one extraction corner (a single rules file,
 ``rcx_patterns.rules``), so one SPEF for each level serves SS, TT and FF. Only

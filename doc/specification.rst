@@ -728,6 +728,10 @@ constraints in the views are therefore tables over the input's transition
 drivers to. With these views the top's own timing of that path reads -37 ps
 on route-top-k, 19 ps below flat timing's -18 ps with the input's edge at
 379 ps, beyond the table.
+The views are also written without the SDC's output load, which the model
+would count into every clock-to-output arc, and the fast view's output arcs
+follow each output's earliest path, since hold binds at FF and the model keeps
+one table for each arc (see the integration notes, section Hand-off views).
 
 The only signals between the domains are the register handshake and the
 register reset. The request (``reg_clk`` to ``core_clk``) and the acknowledge

@@ -17,7 +17,8 @@ foreach master $macro_masters {
   read_liberty [file join $platform lib NLDM $master.lib]
 }
 
-# The view SDC leaves out the port driving cell, which would otherwise be counted into every arc.
+# The view SDC leaves out the port driving cell and the output load, which would otherwise be counted into
+# every arc: with the 10 fF load, clock-to-output at FF came out 13 ps late at the top's own load (route-part-h).
 source $platform/setRC.tcl
 # The parasitics go in ahead of the SDC, whose port budgets follow the extracted mean clock arrival. Read the
 # other way round, with no timing update before write_timing_model, the clock-to-output of cm_req at SS came

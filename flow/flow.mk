@@ -216,7 +216,7 @@ build/dpm_part/abstract.inputs.sha: FORCE build/dpm_part/$(ABSTRACT_SOURCE).odb 
 
 $(PART_VIEWS) &: build/dpm_part/abstract.inputs.sha
 	mkdir -p $(PART_ABSTRACT)
-	sed '/set_driving_cell/d' constraints/dpm_part_func.sdc > $(PART_ABSTRACT)/view.sdc
+	sed -e '/set_driving_cell/d' -e '/set_load/d' constraints/dpm_part_func.sdc > $(PART_ABSTRACT)/view.sdc
 	export DPM_ABSTRACT_SOURCE=$(ABSTRACT_SOURCE); \
 	for corner in fast typical slow; do \
 	  export DPM_CORNER=$$corner; $(call flow_stage,dpm_part,flow/abstract.tcl,abstract_$$corner) || exit 1; \

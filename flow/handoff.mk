@@ -30,11 +30,12 @@ $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .v .spef): $(HANDOFF_DIR)/$(1)/$(1).%:
 $(HANDOFF_DIR)/$(1)/$(1).lef: $(call handoff_database,$(1)) flow/handoff_lef.tcl flow/$(1).tcl
 	$$(call handoff_session,$(1),flow/handoff_lef.tcl,lef)
 
-# The timing models are written from the functional SDC without the port driving cell, which
-# write_timing_model would otherwise count into every arc.
+# The timing models are written from the functional SDC without the port driving cell and the output
+# load, which write_timing_model would otherwise count into every arc: with the 10 fF load, the partition's
+# clock-to-output at FF came out 13 ps late at the top's own load (views of route-part-h).
 $(HANDOFF_DIR)/$(1)/work/liberty.sdc: constraints/$(1)_func.sdc
 	mkdir -p $$(@D)
-	sed '/set_driving_cell/d' $$< > $$@
+	sed -e '/set_driving_cell/d' -e '/set_load/d' $$< > $$@
 
 $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(1)/$(1)_%.lib): $(HANDOFF_DIR)/$(1)/$(1)_%.lib: $(call handoff_database,$(1)) \
   $(HANDOFF_DIR)/$(1)/work/liberty.sdc flow/handoff_liberty.tcl flow/view_constraints.tcl flow/handoff_timing.tcl flow/$(1).tcl

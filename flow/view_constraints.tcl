@@ -35,6 +35,36 @@ set_input_transition 0 [all_inputs -no_clocks]
 unset_timing_derate
 set plain [input_slacks]
 
+# Early clock-to-output in the fast view
+# The model keeps one table for each output arc, taken from the latest path. Without derates, route-part-h's
+# res_sum_hh[2] leaves at 315.3 ps on its latest path and 302.0 ps on its earliest one at FF (the register's
+# clock 243.1 against 232.0 ps), and flat timing missed by 1.9 ps the hold path from it that the top met
+# by 22.3 ps. Hold binds at the fast corner and setup at the slow one (the top's setup slack at FF is
+# over 100 ps), so the fast view's output arcs are moved to the earliest path, by the difference at the
+# session's output load; the slow and typical views keep the latest.
+set early_outputs [expr {$corner eq "fast"}]
+proc output_arrival {port side edge} {
+  set ends [sta::find_timing_paths -path_delay $side -${edge}_to $port]
+  if {[llength $ends] == 0} {
+    return ""
+  }
+  return [expr {[[[lindex $ends 0] path] arrival] * 1e12}]
+}
+set output_offsets [dict create]
+if {$early_outputs} {
+  foreach port [all_outputs] {
+    foreach edge {rise fall} {
+      set latest [output_arrival $port max $edge]
+      set earliest [output_arrival $port min $edge]
+      if {$latest eq "" || $earliest eq ""} continue
+      if {$earliest > $latest + 0.001} {
+        error "[get_full_name $port] $edge: the earliest arrival $earliest ps lies after the latest $latest ps"
+      }
+      dict set output_offsets [get_full_name $port] $edge [expr {$earliest - $latest}]
+    }
+  }
+}
+
 write_timing_model -library_name ${design}_$corner $view_lib
 
 # The constraint's change at each transition, for an input and a check at one edge. A slack of an input
@@ -75,6 +105,11 @@ set edge ""
 set tables 0
 set patched 0
 set limited 0
+set arc ""
+set table ""
+set output_tables 0
+set output_patched 0
+set output_largest 0.0
 set output {}
 foreach line $lines {
   if {[regexp {^\s*lu_table_template\(template_1\)} $line]} {
@@ -83,12 +118,38 @@ foreach line $lines {
     lappend output "    index_1(\"$index\");"
     lappend output "  \}"
   }
+  if {[regexp {^\s*timing_type : rising_edge;} $line]} {
+    set arc output
+  } elseif {[regexp {^\s*timing_type :} $line]} {
+    set arc ""
+  }
+  if {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table]} {
+    if {$early_outputs && $arc eq "output" && $table in {cell_rise cell_fall}} {
+      incr output_tables
+    }
+  }
+  if {$early_outputs && $arc eq "output" && $table in {cell_rise cell_fall}
+      && [regexp {^(\s*values\(")([-0-9.eE, ]+)("\);.*)$} $line -> head values tail]} {
+    set edge [dict get {cell_rise rise cell_fall fall} $table]
+    if {![dict exists $output_offsets $pin $edge]} {
+      error "no early arrival for $pin $edge in the $corner view's session"
+    }
+    set offset [dict get $output_offsets $pin $edge]
+    set output_largest [expr {min($output_largest, $offset)}]
+    set line "$head[join [lmap value [split $values ,] {format %.5f [expr {[string trim $value] + $offset}]}] ,]$tail"
+    set table ""
+    incr output_patched
+    lappend output $line
+    continue
+  }
   if {[regexp {^\s*pin\("([^"]+)"\)} $line -> name]} {
     set pin $name
     set check ""
+    set arc ""
   } elseif {[regexp {^\s*bus\(} $line]} {
     set pin ""
     set check ""
+    set arc ""
   } elseif {[regexp {^(\s*)direction : input;} $line -> indent] && [dict exists $plain $pin]} {
     lappend output $line
     lappend output "${indent}max_transition : $transition_limit;"
@@ -118,9 +179,16 @@ foreach line $lines {
 if {$tables == 0 || $patched != $tables} {
   error "wrote $patched of $tables constraint tables in the $corner view"
 }
+if {$early_outputs && ($output_tables == 0 || $output_patched != $output_tables)} {
+  error "moved $output_patched of $output_tables clock-to-output tables in the $corner view"
+}
 set stream [open $view_lib w]
 puts -nonewline $stream [join $output "\n"]
 close $stream
 puts [format "input constraints: %d tables in the %s view over %s ps, offsets %.1f to %.1f ps; %d inputs limited to %d ps" \
   $patched $corner $transitions $smallest $largest $limited $transition_limit]
+if {$early_outputs} {
+  puts [format "clock-to-output: %d tables of the %s view moved to the earliest path, by up to %.1f ps" \
+    $output_patched $corner [expr {-$output_largest}]]
+}
 
