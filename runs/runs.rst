@@ -510,6 +510,15 @@ plus the macros. Overflow is global routing's, DRC the sign-off deck's markers b
      - 
      - 
      - 
+   * - cts-top-shared-trial
+     - dpm_top
+     - tree stage on HEAD's views (commit f65b48f) with the balance's first pass putting the buffers that both cells under the port need on the port's net: one buffer shared (66.5 ps, on the wire between the two), since the latest leaf lies under one of them; leaves 685 to 710 ps against a 692 ps target; not adopted. The same stage without it: leaves 685.4 to 708.9 ps, 2,005 hold buffers (route-top-l: 1,863), the flow SDC's worst setup (-431.9 ps) on a scan input net of 87.7 fF with a 1.59 ns edge into u_dist.shadow_q[19][11]/SI, which sign-off does not time in func; the global routing stage, whose repair_design would take that net, was not run
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - ci-2a238ec
      - both
      - .ci/run on a clean clone of commit 2a238ec with an empty HOME (about 35 minutes, at low priority beside route-top-l and a sign-off run); 9 passed
