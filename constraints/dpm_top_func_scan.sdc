@@ -6,5 +6,6 @@
 # of those flops' SE follows scan_en through buffers, and that a scan flop's next state with SE low does not
 # depend on SI (make scan-input-proof). The hold checks from these ports stay. Bit 18, the reg_clk chain,
 # keeps its setup check against its 2.5 ns budget.
-# The flow's own SDC does not read this file and times these paths in full.
+# The flow's own SDC does not read this file; it carries the same setup exception (flow/dpm_top_flow.sdc),
+# since it times shift paths at the functional period.
 set_false_path -setup -from [delete_from_list [get_ports {scan_in[*]}] [get_ports {scan_in[18]}]]

@@ -37,3 +37,12 @@ foreach gate [get_cells -quiet -hierarchical * -filter "ref_name=~ICG*"] {
 if {[llength $gate_test_enables]} {
   set_false_path -from [get_ports scan_mode] -to [get_pins $gate_test_enables]
 }
+
+# core chains' scan inputs
+# With scan_en free the flow times the shift paths from the core chains' scan_in ports at the functional
+# period. Sign-off times them in shift mode against its own period and removes their setup check in the
+# functional mode (constraints/dpm_top_func_scan.sdc, behind make scan-input-proof). Timed here against the
+# views' derated input constraints, they held the ECO's setup repair at u_part1/scan_in[0] (-62.9 ps) and
+# the swap stage's at u_part0/scan_in[0] (-136.5 ps) ahead of functional paths (route-top-l). The flow
+# leaves their setup out as well; their hold checks stay.
+set_false_path -setup -from [delete_from_list [get_ports {scan_in[*]}] [get_ports {scan_in[18]}]]

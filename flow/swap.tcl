@@ -67,17 +67,22 @@ proc slew_violators {} {
   return [lsort -real -index 0 [lsort -unique $found]]
 }
 # the data path cells of a path end, from the launch register on: the clock tree ahead of it stays as built
+# The timer lists a path's pins from its endpoint back to the clock source, so the data path runs from the
+# endpoint to the first clock pin (of a register, a gate or a macro). Read the other way round, the list
+# took the launch clock's tree buffers too, and route-top-l's run swapped three of them.
 proc path_cells {path_end} {
-  global register_clock_pins
   set pins [[$path_end path] pins]
-  set first 0
+  set last [expr {[llength $pins] - 1}]
   for {set index 0} {$index < [llength $pins]} {incr index} {
-    if {[dict exists $register_clock_pins [get_full_name [lindex $pins $index]]]} {
-      set first $index
+    set pin [lindex $pins $index]
+    if {[$pin is_top_level_port]} continue
+    if {[get_property $pin is_clock]} {
+      set last $index
+      break
     }
   }
   set cells {}
-  foreach pin [lrange $pins $first end] {
+  foreach pin [lreverse [lrange $pins 0 $last]] {
     if {[$pin is_top_level_port]} continue
     set inst [$pin instance]
     set name [get_full_name $inst]
@@ -97,11 +102,6 @@ proc targets {side margin} {
     lappend found [list [get_full_name [[$path_end path] pin]] [path_cells $path_end]]
   }
   return $found
-}
-
-set register_clock_pins [dict create]
-foreach pin [all_registers -clock_pins] {
-  dict set register_clock_pins [get_full_name $pin] 1
 }
 
 set swaps {}
