@@ -470,3 +470,70 @@ on the same database reads -37.3 ps, and hold at the partitions' inputs stays
 at +23.2 ps (SS) and +22.3 ps (FF). Flat timing is 19 ps above that figure;
 the input's edge lies beyond the table's last point (320 ps), where the timer
 extrapolates.
+
+route-top-l
+-----------
+
+route-top-l is the top rebuilt from placement on the views of commit 76c365d
+(input constraints derated over the input transition, each input limited to
+320 ps), with the stage inputs of that commit, route-part-h's partition and
+twelve threads, in a separate work tree (``make final-top``, 11:02 to 14:05).
+The partition's views changed, so placement, the tree, both routes, the ECO and
+the swap stage ran again. Detailed routing ended with no violation after 88
+minutes, and the ECO's full route after 71. The ECO stage's report (the flow's
+SDC)::
+
+    figure                   before          after
+    setup (ps)               -39.09        -145.35
+    hold (ps)                -27.67          -2.89
+    TNS (ps)                -884.85        -824.01
+    clock slew (ps)            77.7           64.9
+    pins over                    29             14
+    cells                     24568          25010
+    round 1: 77 balance buffers, 3 clock buffers, 445 new, 19 resized and 0 moved cells, 26223 nets routed again
+    0 router violations after the last round, 71 minutes
+
+The flow's SDC timed the shift paths from the core chains' scan inputs at the
+functional period against the views' new input constraints, and the repair
+stopped on them (``u_part1/scan_in[0]``, -62.9 ps, then ``u_part0/scan_in[0]``,
+-136.5 ps after the route); sign-off leaves their setup out in the functional
+mode. The swap stage then read each path in the wrong order: the timer lists a
+path's pins from the endpoint back to the clock source, so its list of data
+path cells held the launch clock's tree, and it swapped three tree buffers of
+a gated clock (``clkbuf_0__18245_``, ``clkbuf_2_1__f__18245_``,
+``clkbuf_2_2__f__18245_``). swap-top-k's run (commit b2b12cb) read its paths
+the same way; its 12 swaps hold no tree buffer. Commit 80920c0 corrects both:
+the flow's SDC leaves out the scan inputs' setup, and the stage reads the data
+path from the endpoint to the first clock pin. On route-top-l's ECO database
+the corrected stage swaps 15 cells, none in a tree, to hold +0.31 ps and setup
+-27.3 ps in the flow's timing (swap-top-l-trial).
+
+Sign-off of route-top-l (``signoff run``, the whole run, 25 checks passing,
+DRC, LVS, IR at 1.15% and equivalence among them)::
+
+    SIGNOFF FAIL dpm_top (not signed off): 25 passed; failed: clocks, record; open: slack, electrical
+    fail setup/func/SS: -0.028358 ns (at least 0), s_axis_tvalid to u_dist.table_took_q$_DFF_P_/D; 1 of 10011 endpoints miss
+    fail hold/shift/TT: -0.009133 ns (at least 0), core_rst_n to smp_flush[0]$_SDFF_PN0_/D; 1 of 9969 endpoints miss
+    fail slew/func/TT: 63.251 ps (at most 60), u_moment.log_out[8]$_DFFE_PP_/CLK; 14 of 4621 pins over
+    fail slew/func/SS: 1 pins over; worst u_part0/scan_in[0] 0.4039 ns (at most 0.32)
+
+The partition input's 320 ps limit is new in these views, and
+``u_part0/scan_in[0]`` is the one input over it. Flat timing on route-top-l
+with route-part-h (``build/checks_l``)::
+
+    func_SS   setup WNS     -38.2 ps TNS      -185.9 ps   hold WNS      14.2 ps TNS         0.0 ps
+    func_FF   setup WNS     100.4 ps TNS         0.0 ps   hold WNS       2.0 ps TNS         0.0 ps
+    shift_SS  setup WNS      43.8 ps TNS         0.0 ps   hold WNS      -0.6 ps TNS        -0.6 ps
+    shift_FF  setup WNS     417.2 ps TNS         0.0 ps   hold WNS     -13.9 ps TNS       -13.9 ps
+
+The path into ``u_part3``'s ``cfg_smooth`` inputs, flat timing's worst on
+route-top-k, is no longer among the worst: the top repaired it against the new
+views. The worst setup is now ``s_axis_tvalid`` to ``u_dist.table_took_q``
+(-38.2 ps flat, -28.4 ps in the top's own run, whose repair the scan-input
+paths held up), then ``m_axis_tready`` into ``m_axis_tdata`` (-7.5 ps). The
+worst hold, ``u_part1/res_count[6]`` to ``u_moment.count_q[6]`` at FF in shift
+mode, is of the class that the fast view's clock-to-output left optimistic;
+route-top-l's views predate the early output arcs and the view SDC without
+the output load (commit f65b48f). route-top-l is therefore no better than
+swap-top-k, which stays the top's database of record; route-top-l's stage
+inputs are not those of HEAD, whose views and flow SDC differ.

@@ -519,6 +519,24 @@ plus the macros. Overflow is global routing's, DRC the sign-off deck's markers b
      - 
      - 
      - 
+   * - route-top-l
+     - dpm_top
+     - stage inputs of commit 76c365d (views with derated input constraints over the input transition and a 320 ps input limit) on route-part-h; from placement to GDS in a separate work tree, detailed routing 88 minutes, the ECO's full route 71 minutes, 0 router violations; whole sign-off: 25 checks pass, DRC among them; setup -28.4 ps (s_axis_tvalid to u_dist.table_took_q), hold -9.1 ps in shift (core_rst_n to smp_flush[0]), 14 clock pins over 60 ps at TT, u_part0/scan_in[0] at 0.404 ns against the views' new limit; flat setup -38.2 ps, hold -13.9 ps; the cfg_smooth path is repaired; not the database of record (clock_tree.rst)
+     - -28.4
+     - -0.03
+     - -9.1 (shift)
+     - 0
+     - 0
+     - 
+   * - swap-top-l-trial
+     - dpm_top
+     - the swap stage of commit 80920c0 (data path read from the endpoint to the first clock pin, the flow SDC without the scan inputs' setup) on route-top-l's ECO database: 15 swaps, none in a clock tree; the flow's timing from hold -2.89 ps and setup -48.2 ps to +0.31 ps and -27.3 ps; not taken further
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - ci-2a238ec
      - both
      - .ci/run on a clean clone of commit 2a238ec with an empty HOME (about 35 minutes, at low priority beside route-top-l and a sign-off run); 9 passed
