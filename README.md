@@ -40,9 +40,16 @@ route-part-h pass core skew, the SLVT share, idle power, scan shift through all
 hold -1.9 ps) and partition utilization (57.2%). The flat setup miss comes
 from the partition's timing views, whose input constraints carried no derate
 and assumed an ideal edge; views with derated constraints over the input
-transition are committed (commit e599e97), and route-top-l is the top built on
-them. Every miss is listed in `signoff/pending` with its figure and cause. The
-last `make signoff` from a clean checkout is clean-a, on an older flow
+transition are committed (commit e599e97). route-top-l, the top rebuilt on
+them, repaired that path, but its own run misses setup by 28.4 ps on
+`s_axis_tvalid` into the distributor, hold by 9.1 ps in shift mode, clock-pin
+slew on 14 pins and one partition input's new 320 ps limit, so swap-top-k stays
+the top's database of record (runs/clock_tree.rst). The flow at HEAD differs
+from both: its views also leave out the output load and give the fast view the
+earliest clock-to-output, its SDC leaves out the scan inputs' setup, and its
+swap stage reads each path from the endpoint; no top has been built on it yet.
+Every miss is listed in `signoff/pending` with its figure and cause. The last
+`make signoff` from a clean checkout is clean-a, on an older flow
 (runs/clean_signoff.rst).
 
 RTL freeze: commit 0217378. After it, the flush assertion in the dwell control
