@@ -416,3 +416,19 @@ Status after route-top-k
 - K3: the ECO's balance is made at SS; FF reads 58.9 ps of core skew on
   route-top-k.
 - K1, K4, K7 and K8 stay open.
+
+Status after route-top-l
+------------------------
+
+- K4: a first pass of the tree stage's balance that puts the buffers both
+  cells under the port need on the port's own net, ahead of the partitions'
+  trunk and the top's tree, shared one buffer only (66.5 ps, on the wire
+  between the two), since the latest leaf lies under one of them
+  (cts-top-shared-trial); it was not adopted, and K4 stays open. The flat
+  misses across partition ports that K4 bears on were traced to the
+  partition's timing views instead: input constraints without the 5% derates
+  and at an ideal edge, and clock-to-output arcs with the SDC's 10 fF output
+  load and the latest path only. The views at HEAD correct all three;
+  route-top-l, built on the first correction, repaired the ``cfg_smooth``
+  path that flat timing had missed by 18 ps.
+- K1, K7 and K8 stay open.
