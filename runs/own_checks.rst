@@ -392,3 +392,28 @@ Core skew at SS reads 58.8 ps (716.9 ps at ``u_regs.count_low_q[2][8]`` to
 775.7 ps at ``res_take_q[1]``); the check's last line names the larger of the
 two corners. Flat setup in shift is +46.3 ps. The partition's scan shift was
 not run again, since its netlist is route-part-h's.
+
+swap-top-k and route-top-l
+--------------------------
+
+The scripts called directly on swap-top-k's whole sign-off run
+(``build/signoff/top_k_swap``, ``CHECKS_DIR=build/checks_swap``) and
+route-part-h's::
+
+   flat_timing: FAIL worst setup -18.0 ps (func_SS), worst hold -1.9 ps (func_FF)
+   core_skew: PASS skew 58.9 ps at FF, latency 434.7 ps at u_map.clear_active_q$_SDFF_PP1_/CLK to 493.6 ps at m_axis_tdata[21]$_DFF_P_/CLK, mean 462.9 ps (limit 100 ps)
+   slvt_share: PASS dpm_part 6.7%, dpm_top 5.2%, chip 6.5% (limit 32%)
+   scan_input_proof: PASS the scan inputs reach only SI pins of scan flops whose SE follows scan_en, and those flops' next state with SE low does not depend on SI
+
+The flat hold miss, ``u_part1/res_sum_hh[2]`` to ``u_moment.sum_hh_q[2]`` at
+FF, is a partition output whose fast view gave clock-to-output about 20 ps
+late (clock_tree.rst). Idle power, the floorplan figures and the scan shift
+were not run again on swap-top-k: its placement and netlist are route-top-k's
+but for 12 cells of another threshold-voltage flavour.
+
+Flat timing on route-top-l (``TOP_NETLIST`` and ``TOP_PARASITICS`` from its
+whole sign-off run, ``CHECKS_DIR=build/checks_l``)::
+
+   flat_timing: FAIL worst setup -38.2 ps (func_SS), worst hold -13.9 ps (shift_FF)
+
+The other own checks were not run on route-top-l.
