@@ -508,7 +508,7 @@ path from the endpoint to the first clock pin. On route-top-l's ECO database
 the corrected stage swaps 15 cells, none in a tree, to hold +0.31 ps and setup
 -27.3 ps in the flow's timing (swap-top-l-trial).
 
-Sign-off of route-top-l (``signoff run``, the whole run, 25 checks passing,
+Sign-off of route-top-l (``build/signoff/top_l``, the whole run, 25 checks passing,
 DRC, LVS, IR at 1.15% and equivalence among them)::
 
     SIGNOFF FAIL dpm_top (not signed off): 25 passed; failed: clocks, record; open: slack, electrical
