@@ -546,6 +546,15 @@ plus the macros. Overflow is global routing's, DRC the sign-off deck's markers b
      - 
      - 
      - 
+   * - ci-80920c0
+     - both
+     - .ci/run on a clean clone of commit 80920c0 with an empty HOME (29 minutes), with the corrected views in the early sign-off's abstract; 9 passed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records: `first synthesis and width <part_synthesis.rst>`_, `first
 placements <placement.rst>`_, `late dwell tag <dwell_tag.rst>`_, `checks
