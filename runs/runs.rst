@@ -491,7 +491,7 @@ plus the macros. Overflow is global routing's, DRC the sign-off deck's markers b
      - +3.5
      - 0
      - 0
-     - 
+     - 69,550
    * - cts-part-j-trial
      - dpm_part
      - tree stage on route-part-h's placement with the kit's hold buffers (HB1xp67 to HB4xp67) freed for the hold repair: 821 HB cells, 83.8 um2, against 1,823 BUFx2, 132.9 um2; cell area 7,241.9 against 7,290.9 um2 (49 um2, 0.34 points of utilization); worst setup +0.10 ps; no full run
@@ -503,7 +503,7 @@ plus the macros. Overflow is global routing's, DRC the sign-off deck's markers b
      - 
    * - eco-top-k-route-trial
      - dpm_top
-     - two slew repairs on route-top-k's ECO database (place3139 to BUFx6f, a BUFx6f before u_dist.s2_flush_q), only the four changed nets' wires removed and every guide kept: detailed routing took up every net; the first run was stopped in its first pass, a second one on the swap stage's database is recorded in clock_tree.rst
+     - two slew repairs on route-top-k's ECO database (place3139 to BUFx6f, a BUFx6f before u_dist.s2_flush_q), only the four changed nets' wires removed and every guide kept: detailed routing took up every net again; the first run (on the ECO database) was stopped 10 minutes into its first pass; the second (on swap-top-k's database, 4 threads at low priority beside route-top-l) ended its first pass with 700 violations after about 45 minutes and read 760 at 40% of the second, and was stopped after 63 minutes, no faster than routing every net
      - 
      - 
      - 
@@ -527,6 +527,15 @@ plus the macros. Overflow is global routing's, DRC the sign-off deck's markers b
      - -9.1 (shift)
      - 0
      - 0
+     - 69,438
+   * - views-part-h-out-trial
+     - dpm_part
+     - route-part-h's fast view written from an SDC without the output load and with its output arcs moved to the earliest path (commit f65b48f; 618 tables, by up to 26 ps): res_sum_hh[2]'s fall arc at 2.88 fF from 315.2 ps to 288.9 ps, against the partition's own 302.0 ps earliest and 315.3 ps latest path at 10 fF without derates; the top's own hold of u_part1/res_sum_hh[2] to u_moment.sum_hh_q[2] at FF on swap-top-k from +22.3 ps (the views of route-part-h) to -2.7 ps, against flat timing's -1.9 ps; the slow view differs only by the output load; no top built on these views
+     - 
+     - 
+     - 
+     - 
+     - 
      - 
    * - swap-top-l-trial
      - dpm_top

@@ -33,11 +33,13 @@ footprint and routes nothing. Its whole sign-off run passes 28 checks, DRC,
 LVS, equivalence, gate-level simulation, routing, power, IR, clocks, levels and
 goals among them, with setup +5.0 ps and hold +3.5 ps at every corner; two data
 pins stay over the slew limit (347 and 323 ps against 320 ps) on nets that the
-floorplan makes long, which a swap cannot mend and which are pending (runs
-top_k_swap and top_k_swap_pend, runs/clock_tree.rst). The own checks on it with
-route-part-h pass core skew, the SLVT share, idle power, scan shift through all
-19 chains and the scan input proof, and miss flat timing (setup -18.0 ps,
-hold -1.9 ps) and partition utilization (57.2%). The flat setup miss comes
+floorplan makes long, which a swap cannot mend and which are pending (sign-off
+output in build/signoff/top_k_swap and top_k_swap_pend, runs/clock_tree.rst).
+The own checks on swap-top-k with route-part-h pass core skew (58.9 ps at FF),
+the SLVT share and the scan input proof, and miss flat timing (setup -18.0 ps,
+hold -1.9 ps); idle power and scan shift through all 19 chains passed on
+route-top-k and were not run again, and partition utilization misses at 57.2%
+(route-part-h). The flat setup miss comes
 from the partition's timing views, whose input constraints carried no derate
 and assumed an ideal edge; views with derated constraints over the input
 transition are committed (commit e599e97). route-top-l, the top rebuilt on
@@ -46,7 +48,9 @@ them, repaired that path, but its own run misses setup by 28.4 ps on
 slew on 14 pins and one partition input's new 320 ps limit, so swap-top-k stays
 the top's database of record (runs/clock_tree.rst). The flow at HEAD differs
 from both: its views also leave out the output load and give the fast view the
-earliest clock-to-output, its SDC leaves out the scan inputs' setup, and its
+earliest clock-to-output (the top's own hold on the path of the flat hold
+miss then reads -2.7 ps against flat timing's -1.9 ps on swap-top-k, run
+views-part-h-out-trial), its SDC leaves out the scan inputs' setup, and its
 swap stage reads each path from the endpoint; no top has been built on it yet.
 Every miss is listed in `signoff/pending` with its figure and cause. The last
 `make signoff` from a clean checkout is clean-a, on an older flow
