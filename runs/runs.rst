@@ -546,6 +546,15 @@ plus the macros. Overflow is global routing's, DRC the sign-off deck's markers b
      - 
      - 
      - 
+   * - handoff-swap-top-k
+     - both
+     - make handoff HANDOFF_DIR=build/handoff_swap_k on route-part-h and swap-top-k with the view constraints of commit 2a238ec: the top's slow Liberty stopped on the table count (531 tables, where four per setup check gave 540: the top has checks with one table and inputs with setup but no hold); with the count of commit d986146 every view of both levels was written: partition 516 constraint tables in each of SS, TT and FF, top 531
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - ci-2a238ec
      - both
      - .ci/run on a clean clone of commit 2a238ec with an empty HOME (about 35 minutes, at low priority beside route-top-l and a sign-off run); 9 passed
