@@ -127,8 +127,12 @@ set ::clock_tree_built 1
 source $build/flow.sdc
 set_propagated_clock [all_clocks]
 
-# The limit is sign-off's clock-pin slew at the typical corner, here held at the slow one.
+# The limit is sign-off's clock-pin slew at the typical corner, here held at the slow one. The repair
+# works down to 8 ps below it, because routing every net again moves leaf wires: route-top-l's ECO mended
+# the 29 pins over 60 ps that it saw (up to 77.7 ps), and after the reroute 14 others on the moment unit's
+# log registers stood at 62.6 to 64.9 ps.
 set clock_slew_limit 60
+set clock_slew_repair 52
 set before [timing_report before $reports/5_eco_before.rpt]
 
 remove_fillers
@@ -158,18 +162,18 @@ proc net_driver {net} {
 }
 
 # slow clock pins
-# Over-limit register clock pins within 20 um of each other on one net are grouped. Each group gets a copy
-# of the tree buffer that drives its net, fed from that buffer's own input and placed at the group's
-# centroid, so that its registers keep the number of stages of the rest of the tree. A net that no buffer
-# drives gets a buffer after its driver.
+# Register clock pins over the repair threshold within 20 um of each other on one net are grouped. Each
+# group gets a copy of the tree buffer that drives its net, fed from that buffer's own input and placed at
+# the group's centroid, so that its registers keep the number of stages of the rest of the tree. A net
+# that no buffer drives gets a buffer after its driver.
 proc repair_clock_pins {} {
-  global clock_slew_limit
+  global clock_slew_repair
   set block [ord::get_db_block]
   set micron [expr {double([$block getDbUnitsPerMicron])}]
   set slow_pins {}
   foreach entry [clock_pin_slews] {
     lassign $entry slew name pin
-    if {$slew <= $clock_slew_limit} break
+    if {$slew <= $clock_slew_repair} break
     dict lappend slow_pins [get_full_name [get_nets -of_objects $pin]] $pin
   }
   set clock_buffer BUFx8_ASAP7_75t_L
@@ -373,9 +377,10 @@ proc eco_round {round} {
   set clock_buffers [repair_clock_pins]
 
   # slew, capacitance and fanout
-  # Routing every net again lengthened some: route-top-k's repair mended 7 slew violations here and the
-  # routed database had 5 others, up to 0.371 ns against 0.32 ns. The repair keeps 10% of the limit free.
-  repair_design -slew_margin 10
+  # Routing every net again lengthened some: route-top-k's repair mended 7 slew violations here, with 10%
+  # of the limit kept free, and the routed database had 5 others, up to 0.371 ns against 0.32 ns; after the
+  # swap stage two stayed at 0.347 and 0.323 ns (swap-top-k). The repair keeps 20% free.
+  repair_design -slew_margin 20
 
   # setup and hold repair
   # Sign-off loads one corner at a time and reads port paths a few ps worse than this session. The setup

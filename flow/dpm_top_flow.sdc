@@ -21,7 +21,16 @@ set_max_delay 3636 -from [get_ports scan_mode] -to [get_clocks reg_clk]
 # above left -880 ps against reg_ack's 2.5 ns output budget, a path that both sign-off modes hold constant
 # and that repair chased ahead of every real one (route-top-e). The flow leaves it untimed.
 set_false_path -from [get_ports scan_mode] -to [all_outputs]
-set_false_path -from [get_ports {core_rst_n reg_rst_n}] -to [all_registers -data_pins]
+set_false_path -setup -from [get_ports {core_rst_n reg_rst_n}] -to [all_registers -data_pins]
+# Their hold through the bypass stays timed, because shift mode times it: route-top-l missed hold in shift
+# by 9.1 ps at TT (7.1 at SS, 9.0 at FF) from core_rst_n to smp_flush[0], a path that the flow left out.
+# flow.mk drops the functional SDC's hold exception on the resets from this file, and the lines below give
+# the resets the shift mode's exceptions with the ports' 30 ps hold margin: no hold into the reset
+# synchronizers, whose release is not timed in shift, and none from reg_rst_n into the core domain.
+set_input_delay {*}$core_outside -min -30 [get_ports core_rst_n]
+set_input_delay {*}$reg_outside -min -30 [get_ports reg_rst_n]
+set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}] -to [get_cells {u_core_rst_sync.* u_reg_rst_sync.* u_crossing_rst_sync.*}]
+set_false_path -hold -from [get_ports reg_rst_n] -to [get_clocks core_clk]
 # The bypass also takes the resets to s_axis_tready, m_axis_tvalid and reg_ack, which they force low. Those
 # bounds add the output budget back, so that one core period stays for the path inside the block.
 set_max_delay [expr {909 + 410}] -ignore_clock_latency -from [get_ports core_rst_n] -to [get_ports s_axis_tready]

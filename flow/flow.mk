@@ -97,10 +97,16 @@ build/%/2_5_scan.odb: build/%/2_5_scan.inputs.sha
 	$(call flow_stage,$*,flow/scan.tcl,2_5_scan)
 
 # The flow leaves scan_en and scan_mode free, so both get buffer trees and shift paths get hold repair.
+# The top's flow also times the resets' hold, which shift mode times through the reset bypass
+# (flow/dpm_top_flow.sdc).
+FLOW_SDC_SED_dpm_top := -e '/^set_false_path -hold -from \$$reset_inputs$$/d'
 build/%/flow.sdc: FORCE constraints/%_func.sdc flow/flow_scan_en.sdc
 	mkdir -p build/$*
-	sed -e '/set_case_analysis.*scan_en/d' -e '/set_case_analysis.*scan_mode/d' constraints/$*_func.sdc \
+	sed -e '/set_case_analysis.*scan_en/d' -e '/set_case_analysis.*scan_mode/d' $(FLOW_SDC_SED_$*) constraints/$*_func.sdc \
 	  | cat - flow/flow_scan_en.sdc $(wildcard flow/$*_flow.sdc) > $@.new
+	@if [ -n "$(FLOW_SDC_SED_$*)" ] && { ! grep -q '^set_false_path -hold -from \$$reset_inputs$$' constraints/$*_func.sdc \
+	  || grep -q '^set_false_path -hold -from \$$reset_inputs$$' $@.new; }; then \
+	  echo "flow.sdc: the reset hold exception of constraints/$*_func.sdc was not found and dropped"; rm $@.new; exit 1; fi
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 build/%/3_place.inputs.sha: FORCE build/%/2_5_scan.odb build/%/flow.sdc flow/place.tcl flow/liberty.tcl flow/%.tcl
