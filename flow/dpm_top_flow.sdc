@@ -27,8 +27,12 @@ set_false_path -setup -from [get_ports {core_rst_n reg_rst_n}] -to [all_register
 # flow.mk drops the functional SDC's hold exception on the resets from this file, and the lines below give
 # the resets the shift mode's exceptions with the ports' 30 ps hold margin: no hold into the reset
 # synchronizers, whose release is not timed in shift, and none from reg_rst_n into the core domain.
-set_input_delay {*}$core_outside -min -30 [get_ports core_rst_n]
-set_input_delay {*}$reg_outside -min -30 [get_ports reg_rst_n]
+# The late arrival stays unclocked, as in the functional SDC, so that the resets keep their setup bounds:
+# with a minimum input delay alone the timer found no setup path from core_rst_n, and with a clocked
+# maximum one the bounds counted the reference register's clock arrival (swap-top-k's database).
+set_input_delay -max 0 [get_ports {core_rst_n reg_rst_n}]
+set_input_delay {*}$core_outside -min -30 -add_delay [get_ports core_rst_n]
+set_input_delay {*}$reg_outside -min -30 -add_delay [get_ports reg_rst_n]
 set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}] -to [get_cells {u_core_rst_sync.* u_reg_rst_sync.* u_crossing_rst_sync.*}]
 set_false_path -hold -from [get_ports reg_rst_n] -to [get_clocks core_clk]
 # The bypass also takes the resets to s_axis_tready, m_axis_tvalid and reg_ack, which they force low. Those
