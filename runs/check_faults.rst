@@ -25,6 +25,13 @@ Each of the project's own checks was run once on a deliberately bad input.
    * - ``scripts/check_floorplan.tcl``
      - settings that expect ``cm_``, ``res_`` and ``cfg_`` on the north edge
      - ``FAIL 441 pins on their planned sides, 330 elsewhere``, exit 1
+   * - ``scripts/flat_timing.tcl``, port budget reference
+     - the top's effective SDC of func at SS from swap-top-k with one of its 368
+       ``core_clk`` references moved to another register
+     - ``expected one reference register for core_clk, found
+       {u_dist.shadow_q[48][10]$_DFF_P_/CLK} {u_dist.shadow_q[48][11]$_DFF_P_/CLK}``,
+       session failed (exit 1); a missing effective SDC stops the session with
+       ``ERROR missing input``
    * - ``scripts/check_withdrawn.sh``
      - a built file that names the withdrawn shape
      - exit 1

@@ -16,9 +16,11 @@ top_parasitics=${TOP_PARASITICS:-build/signoff/dpm_top/parasitics}
 part_parasitics=${PART_PARASITICS:-build/signoff/dpm_part/parasitics}
 [ -d "$top_parasitics" ] && top_parasitics=$top_parasitics/$corner.spef
 [ -d "$part_parasitics" ] && part_parasitics=$part_parasitics/$corner.spef
+# The port budgets' reference registers come from the top's sign-off run of the same mode and corner.
+top_effective_sdc=${TOP_SIGNOFF:-build/signoff/dpm_top}/timing/$mode/$corner/effective.sdc
 
 inputs=("$top_netlist" "$part_netlist" "$top_parasitics" "$part_parasitics" \
-  "constraints/dpm_top_$mode.sdc" scripts/flat_timing.tcl /opt/signoff/sdc.tcl)
+  "$top_effective_sdc" "constraints/dpm_top_$mode.sdc" scripts/flat_timing.tcl /opt/signoff/sdc.tcl)
 for file in "${inputs[@]}"; do
   if [ ! -s "$file" ]; then
     echo "ERROR missing input $file" > "$log"
@@ -35,7 +37,7 @@ if [ -f "$log.key" ] && [ "$(cat "$log.key")" = "$key" ] && grep -q '^session co
 fi
 rm -f "$log.key"
 
-FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_WORK=$out FLAT_TOP_NETLIST=$top_netlist FLAT_PART_NETLIST=$part_netlist \
+FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_WORK=$out FLAT_TOP_EFFECTIVE_SDC=$top_effective_sdc FLAT_TOP_NETLIST=$top_netlist FLAT_PART_NETLIST=$part_netlist \
   FLAT_TOP_SPEF=$top_parasitics FLAT_PART_SPEF=$part_parasitics \
   timeout "${FLAT_TIMEOUT:-3600}" sta -no_init -no_splash -threads 1 -exit scripts/flat_timing.tcl > "$log" 2>&1
 status=$?

@@ -70,11 +70,57 @@ if {[llength $unannotated]} {
 }
 
 # constraints
-# The sessions time the routed tree, so the SDC measures port budgets from the mean register arrival.
+# The sessions time the routed tree. The SDC's port budgets count from the register nearest the mean clock
+# arrival, and at the top's sign-off that mean is over the top's own registers, since the partitions and
+# the SRAMs are macros there. Here every register of the partitions counts too, and on swap-top-k the
+# register chosen in func was one inside a partition, which shares no clock path with the distributor:
+# s_axis_tvalid read -11.4 ps here while the top's own run met it. The budgets are therefore taken from the
+# same register as the top's sign-off run of this mode and corner, read from that run's effective SDC.
 set ::clock_tree_built 1
-read_sdc constraints/dpm_top_${mode}.sdc
+set effective $::env(FLAT_TOP_EFFECTIVE_SDC)
+set stream [open $effective]
+set references [dict create]
+foreach line [split [read $stream] \n] {
+  if {[regexp {^set_(?:input|output)_delay .*-clock \[get_clocks \{([^\}]+)\}\].* -reference_pin \[get_pins \{([^\}]+)\}\]} \
+      $line -> clock pin]} {
+    dict set references $clock $pin 1
+  }
+}
+close $stream
+set stream [open constraints/dpm_top_${mode}.sdc]
+set text [read $stream]
+close $stream
+foreach clock {core_clk reg_clk} {
+  if {![dict exists $references $clock] || [dict size [dict get $references $clock]] != 1} {
+    error "$effective: expected one reference register for $clock, found\
+      [expr {[dict exists $references $clock] ? [dict keys [dict get $references $clock]] : {none}}]"
+  }
+  set pin [lindex [dict keys [dict get $references $clock]] 0]
+  if {[get_pins -quiet $pin] eq ""} {
+    error "the top's reference register $pin for $clock is not in the flat netlist"
+  }
+  set count [regsub -all "\\\[at_mean_arrival $clock\\\]" $text "\[list -clock $clock -reference_pin \[get_pins {$pin}\]\]" text]
+  if {$count != 1} {
+    error "constraints/dpm_top_${mode}.sdc: expected one at_mean_arrival $clock, found $count"
+  }
+  puts "REFERENCE $clock $pin"
+}
+if {[string first at_mean_arrival $text] >= 0} {
+  error "constraints/dpm_top_${mode}.sdc: an at_mean_arrival is left that names no clock of the top"
+}
+set copy $::env(FLAT_WORK)/dpm_top_${mode}_$corner.sdc
+set stream [open $copy w]
+puts -nonewline $stream $text
+close $stream
+read_sdc $copy
 # The mode's further files, as sign-off reads them (signoff/dpm_top.toml).
 foreach extra [lsort [glob -nocomplain constraints/dpm_top_${mode}_*.sdc]] {
+  set stream [open $extra]
+  set extra_text [read $stream]
+  close $stream
+  if {[string first at_mean_arrival $extra_text] >= 0} {
+    error "$extra: at_mean_arrival outside the mode's main file"
+  }
   read_sdc $extra
 }
 set_propagated_clock [all_clocks]
