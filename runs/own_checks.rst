@@ -90,8 +90,20 @@ FF). It reads the standard-cell Liberty of the corner as the flow does (LVT,
 RVT and SLVT), the Liberty of the three SRAM shapes, both netlists, links
 ``dpm_top``, reads the top's SPEF and the partition's SPEF once for each copy
 with ``read_spef -path u_partN``, then ``constraints/dpm_top_MODE.sdc`` with
-``clock_tree_built`` set and every clock propagated. Port budgets therefore
-count from the mean arrival over all registers of the chip. The partition's
+``clock_tree_built`` set and every clock propagated. The SDC's port budgets
+count from the register nearest the mean clock arrival. At the top's sign-off
+that mean is over the top's own registers, since the partitions and the SRAMs
+are macros there, while in a flat session it would be over every register of
+the chip: on swap-top-k the ``core_clk`` reference in func then fell inside a
+partition, with no clock path shared with the distributor, and
+``s_axis_tvalid`` and ``s_axis_tdata[42]`` read -11.4 and -1.5 ps flat while
+the top's own run met them. Each session therefore takes the reference
+register of each clock from the effective SDC of the top's sign-off run in the
+same mode and corner (``TOP_SIGNOFF``, by default ``build/signoff/dpm_top``)
+and reads a copy of the mode's SDC in which ``at_mean_arrival`` names that
+register. The session fails unless the effective SDC names exactly one
+reference for each clock, that register is in the flat netlist, and the SDC
+has one ``at_mean_arrival`` for each clock and no other. The partition's
 10% derate on ``fakeram7_128x64`` is added, since the top's SDC derates only
 its own macros. Every driver that has a load must carry parasitics.
 
@@ -417,3 +429,9 @@ whole sign-off run, ``CHECKS_DIR=build/checks_l``)::
    flat_timing: FAIL worst setup -38.2 ps (func_SS), worst hold -13.9 ps (shift_FF)
 
 The other own checks were not run on route-top-l.
+
+The func session at SS on swap-top-k again, with the reference registers taken
+from its sign-off run (commit 3fc517d, ``CHECKS_DIR`` in a scratch folder):
+``REFERENCE core_clk u_dist.shadow_q[48][11]$_DFF_P_/CLK``, setup -18.0 ps
+(the ``cfg_smooth`` path) with TNS -18.1 ps against -31.0 ps before, hold
++23.4 ps. The other three sessions were not run with the change.
