@@ -555,6 +555,33 @@ plus the macros. Overflow is global routing's, DRC the sign-off deck's markers b
      - 
      - 
      - 
+   * - sdc-reset-check
+     - dpm_top
+     - the top's flow SDC of commit 8100a52 and of its correction in one timing session each on swap-top-k's database with route-part-h's current views: hold from core_rst_n through the scan bypass is timed, the path core_rst_n to smp_flush[0] at FF reading -24.5 ps against the 30 ps margin (+5.5 ps without it); with a minimum input delay alone the timer found no setup path from core_rst_n, with a clocked maximum of 0 the reset bounds counted the reference register's arrival (_34192_/ENA at -443.5 ps), and with the unclocked maximum of the correction they read as with the old SDC (+287.8 ps)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - flat-ref-swap-k
+     - both
+     - flat timing of commit 3fc517d, func at SS only, on swap-top-k's and route-part-h's sign-off runs, with the port budgets' reference registers read from the top's effective SDC (core_clk u_dist.shadow_q[48][11], reg_clk access_wdata[5]): setup -18.0 ps (cfg_smooth into u_part3), TNS -18.1 ps against -31.0 ps with the flat mean, hold +23.4 ps
+     - -18.0
+     - -0.018
+     - +23.4
+     - 
+     - 
+     - 
+   * - eco-part-session-trial
+     - dpm_part
+     - route-part-h's global-route database through the stock detailed route and the partition's ECO stage in one session, the ECO routing on the wires the first route left instead of removing them (a trial copy of flow/eco.tcl, 4 threads): the first route gave route-part-h's own figures before the ECO (setup +2.03 ps, hold -14.04 ps, 25 clock pins over 60 ps) in 48 minutes; the second route read every guide again, began with 2,445 violations against the first one's 13,516, ended with 0 in 32 minutes, and the ECO stage took 34 minutes in all, against route-part-h's 40 at 8 threads; after it setup +16.16 ps, hold +6.17 ps, 2 clock pins over 60 ps (70.4 ps), against route-part-h's +16.65 ps, +1.76 ps and 1 pin (65.1 ps) in the flow's own timing; not signed off, not adopted
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
    * - ci-2a238ec
      - both
      - .ci/run on a clean clone of commit 2a238ec with an empty HOME (about 35 minutes, at low priority beside route-top-l and a sign-off run); 9 passed
