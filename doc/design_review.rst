@@ -432,3 +432,17 @@ Status after route-top-l
   route-top-l, built on the first correction, repaired the ``cfg_smooth``
   path that flat timing had missed by 18 ps.
 - K1, K7 and K8 stay open.
+
+Status after route-top-m
+------------------------
+
+- K4: route-top-m, built on the corrected views, meets every path across the
+  partition ports in flat timing (setup +8.1 ps, hold +3.7 ps, equal to the
+  top's own sign-off slack), with the flat sessions' port budgets counted from
+  the top's own reference register. The top's tree and the partitions' trunk
+  still have only the port net in common, so the separate clock path that K4
+  names stands; the 5% derate on it is now carried by the views' input tables.
+  K4 stays open as a structure, with no path failing on it.
+- Core skew on route-top-m reads 65.4 ps at SS and 51.8 ps at FF; the four
+  partitions' register means lie within 3.9 ps of each other and of the top's.
+- K1, K7 and K8 stay open.

@@ -537,3 +537,65 @@ route-top-l's views predate the early output arcs and the view SDC without
 the output load (commit f65b48f). route-top-l is therefore no better than
 swap-top-k, which stays the top's database of record; route-top-l's stage
 inputs are not those of HEAD, whose views and flow SDC differ.
+
+route-top-m
+-----------
+
+route-top-m is the top built from placement on the stage inputs of commit
+9aacc47 with route-part-h's views as they stand at that commit (no output
+load, the earliest clock-to-output at FF, derated input tables over the input
+transition), ``make final-top``, 15:47 to 17:46. Against route-top-l the flow
+SDC also times the resets' hold through the scan bypass, as shift mode does
+(route-top-l missed it at ``core_rst_n`` to ``smp_flush[0]``), the ECO's
+clock-pin repair works down to 52 ps and its data slew repair keeps 20% of the
+limit free. Detailed routing took 53 minutes and the ECO 55. The ECO stage's
+own report::
+
+    figure                   before          after
+    setup (ps)                 1.98           8.12
+    hold (ps)                -25.85          -1.39
+    clock slew (ps)            83.2           56.6
+    pins over                    28              0
+    round 1: 94 balance buffers, 3 clock buffers, 613 new, 9 resized and 0 moved cells, 26612 nets routed again
+
+The swap stage made 5 swaps, all registers to a slower flavour, to hold
++3.72 ps. Sign-off (``build/signoff/top_m``, the whole run)::
+
+    SIGNOFF FAIL dpm_top (not signed off): 28 passed; failed: record; open: electrical
+    pass setup/func/SS: 0.008119 ns (at least 0), u_moment.u_log2.product_high_q[0]$_DFF_P_/QN to u_moment.u_log2.square_mantissa_q[12]$_DFF_P_/D
+    pass hold/func/FF: 0.003717 ns (at least 0), u_map.write_q[25]$_DFF_P_/QN to u_map.u_map_ram1.u_macro/wd_in[25]
+    pass slew/func/TT: 55.121 ps (at most 60), u_fifo.write_ptr_q[2]$_SDFFE_PN0P_/CLK; 0 of 4621 pins over
+    pass port_skew/func/SS/core_clk: 0.014958 ns (at most 0.04545), u_fifo.stage_count_q[0]$_SDFF_PN0_/CLK at 0.6706, mean 0.6557; 0 of 181 port registers over
+    fail slew/func/SS: 1 pins over; worst clear_cmd$_SDFF_PN0_/D 0.5185 ns (at most 0.32)
+
+The record check failed on figures that route-top-k had recorded (cell area
+3861.6 against 3944.1 um2, wire length 328,520 against 339,160 um), and
+``--record`` wrote route-top-m's (``build/signoff/top_m_rec``). Hold in shift
+mode passes at +3.7 ps, with the resets' bypass paths repaired by the flow.
+
+The slew miss is a data net of 328 um, from the repeater ``place2285`` in the
+east column to ``clear_cmd`` at the west edge beside ``u_part1``. Extracted
+after the first detailed route it carried 40 fF of wire and 249 ps of slew at
+the register, inside the 256 ps to which the ECO repairs; the ECO's route of
+every net gave it 64 fF and 519 ps. A repeater halfway along it, placed by a
+trial copy of the ECO stage, could not be routed alone: with every other net's
+wires kept and their guides removed the router reported 49,145 violations a
+fifth of the way through its first pass (slew-fix-top-m-trial).
+
+Flat timing and core skew with route-part-h (``build/checks_m``)::
+
+    func_SS   setup WNS       8.1 ps TNS         0.0 ps   hold WNS      12.0 ps TNS         0.0 ps
+    func_FF   setup WNS     171.0 ps TNS         0.0 ps   hold WNS       3.7 ps TNS         0.0 ps
+    shift_SS  setup WNS      58.4 ps TNS         0.0 ps   hold WNS      12.0 ps TNS         0.0 ps
+    shift_FF  setup WNS     444.0 ps TNS         0.0 ps   hold WNS       3.7 ps TNS         0.0 ps
+    SS top registers 4552 min 686.9 max 749.5 mean 701.4 skew 62.6
+    SS u_part0 registers 7970 min 684.1 max 716.6 mean 698.9 skew 32.6
+    SS u_part3 registers 7970 min 685.4 max 718.0 mean 700.2 skew 32.6
+    core_skew: PASS skew 65.4 ps at SS, latency 684.1 ps at u_part0/u_fft.u_stage2.delay_re[1][254]$_DFF_P_/CLK to 749.5 ps at res_take_q[1]$_SDFF_PN0_/CLK, mean 700.7 ps (limit 100 ps)
+
+Flat timing now equals the top's own slack at SS and FF: the ``cfg_smooth``
+path and the partition outputs' hold, which route-top-k missed flat, are met
+on the corrected views, and the port budgets count from the top's own
+reference register (runs/own_checks.rst). The four partitions' register means
+lie within 3.9 ps of each other and of the top's mean. route-top-m replaces
+swap-top-k as the top's database of record.

@@ -435,3 +435,24 @@ from its sign-off run (commit 3fc517d, ``CHECKS_DIR`` in a scratch folder):
 ``REFERENCE core_clk u_dist.shadow_q[48][11]$_DFF_P_/CLK``, setup -18.0 ps
 (the ``cfg_smooth`` path) with TNS -18.1 ps against -31.0 ps before, hold
 +23.4 ps. The other three sessions were not run with the change.
+
+route-top-m
+-----------
+
+``make own-checks`` on route-top-m's whole sign-off run and route-part-h's
+(``CHECKS_DIR=build/checks_m``, ``TOP_NETLIST``, ``TOP_PARASITICS`` and
+``TOP_SIGNOFF`` from ``build/signoff/top_m``), commit 9490651, and the scan
+shift of the top's final netlist (``SCAN_SHIFT_WORK=build/scan_shift_m``)::
+
+   flat_timing: PASS worst setup 8.1 ps (func_SS), worst hold 3.7 ps (func_FF)
+   core_skew: PASS skew 65.4 ps at SS, latency 684.1 ps at u_part0/u_fft.u_stage2.delay_re[1][254]$_DFF_P_/CLK to 749.5 ps at res_take_q[1]$_SDFF_PN0_/CLK, mean 700.7 ps (limit 100 ps)
+   floorplan_figures: FAIL partition utilization 57.2% (target 54 +-2), widest channel 11.50 um u_part1 to u_map.u_map_ram0.u_macro (limit 12 um)
+   slvt_share: PASS dpm_part 6.7%, dpm_top 5.3%, chip 6.5% (limit 32%)
+   idle_power: PASS idle 9.958 mW of sustained 75.712 mW at SS, 13.2% (TT 9.7%, limit 15%)
+   scan_input_proof: PASS the scan inputs reach only SI pins of scan flops whose SE follows scan_en, and those flops' next state with SE low does not depend on SI
+   scan_shift: PASS 19 chains
+
+The flat sessions took the reference registers from the top's effective SDC:
+for ``core_clk`` ``u_dist.shadow_q[16][10]`` at SS and ``cfg_notch[0]`` at FF
+in both modes, for ``reg_clk`` ``access_wdata[0]``. The partition's figures and its
+scan shift are route-part-h's and were not run again.

@@ -15,7 +15,7 @@ FIFO.
 
 ![routed partition (route-part-h), M4 to M6](runs/dpm_part_routed.png)
 
-![routed top (route-top-k; swap-top-k has the same layout), M4 to M7](runs/dpm_top_routed.png)
+![routed top (route-top-m), M4 to M7](runs/dpm_top_routed.png)
 
 The partition is signed off; the top is not, and nothing has yet been signed
 off from a clean checkout. route-part-h, built on the current flow, reads
@@ -24,37 +24,27 @@ after the tree builder has run, by measured chains of buffers, which brought
 the clock pins from 116 ps (route-part-e) to 31 ps (route-part-h) apart; the plan asks for a tree that meets
 its share by design, and that one has not been built.
 
-The top's latest database with a whole sign-off run is swap-top-k: route-top-k (stage inputs
-of commit 710f055, on route-part-h's views), whose ECO stage balances the
-top's clock once more on extracted parasitics, repairs and routes every net
-again, then taken through the swap stage (commit b2b12cb), which repairs what
-the full route moved by swaps between threshold-voltage flavours of one
-footprint and routes nothing. Its whole sign-off run passes 28 checks, DRC,
-LVS, equivalence, gate-level simulation, routing, power, IR, clocks, levels and
-goals among them, with setup +5.0 ps and hold +3.5 ps at every corner; two data
-pins stay over the slew limit (347 and 323 ps against 320 ps) on nets that the
-floorplan makes long, which a swap cannot mend and which are pending (sign-off
-output in build/signoff/top_k_swap and top_k_swap_pend, runs/clock_tree.rst).
-The own checks on swap-top-k with route-part-h pass core skew (58.9 ps at FF),
-the SLVT share and the scan input proof, and miss flat timing (setup -18.0 ps,
-hold -1.9 ps); idle power and scan shift through all 19 chains passed on
-route-top-k and were not run again, and partition utilization misses at 57.2%
-(route-part-h). The flat setup miss comes
-from the partition's timing views, whose input constraints carried no derate
-and assumed an ideal edge; views with derated constraints over the input
-transition are committed (commit e599e97). route-top-l, the top rebuilt on
-them, repaired that path, but its own run misses setup by 28.4 ps on
-`s_axis_tvalid` into the distributor, hold by 9.1 ps in shift mode, clock-pin
-slew on 14 pins and one partition input's new 320 ps limit, so swap-top-k stays
-the top's database of record (runs/clock_tree.rst). The flow at HEAD differs
-from both: its views also leave out the output load and give the fast view the
-earliest clock-to-output (the top's own hold on the path of the flat hold
-miss then reads -2.7 ps against flat timing's -1.9 ps on swap-top-k, run
-views-part-h-out-trial), its SDC leaves out the scan inputs' setup, and its
-swap stage reads each path from the endpoint; no top has been built on it yet.
-Every miss is listed in `signoff/pending` with its figure and cause. The last
-`make signoff` from a clean checkout is clean-a, on an older flow
-(runs/clean_signoff.rst).
+The top's database of record is route-top-m (stage inputs of commit 9aacc47,
+on route-part-h's views), built from placement by `make final-top`: its ECO
+stage balances the clock once more on extracted parasitics, repairs and routes
+every net again, and the swap stage then repairs hold by swaps between
+threshold-voltage flavours of one footprint. Its whole sign-off run passes 28
+checks, DRC, LVS, equivalence, gate-level simulation, slack in both modes at
+every corner (setup +8.1 ps, hold +3.7 ps), clocks, IR, routing, power, levels
+and goals among them. One data pin stays over the slew limit: `clear_cmd/D`
+at 519 ps against 320 ps, at the end of a 328 um net that the ECO's route of
+every net lengthened from 40 to 64 fF of wire after its repair had seen 249
+ps there; it is pending, and a repair that routes only the changed nets did
+not work (signoff/pending, runs/runs.rst). Sign-off output is in
+build/signoff/top_m. The own checks on route-top-m with route-part-h pass flat
+timing across the hierarchy (setup +8.1 ps, hold +3.7 ps), core skew (65.4 ps
+at SS), the SLVT share, idle power, the scan input proof and the scan shift
+through all 19 chains; partition utilization misses at 57.2% (route-part-h).
+Flat timing takes the port budgets' reference register from the top's own
+sign-off run, since in a flat session the mean clock arrival would take in the
+partitions' registers (runs/own_checks.rst). Every miss is listed in
+`signoff/pending` with its figure and cause. The last `make signoff` from a
+clean checkout is clean-a, on an older flow (runs/clean_signoff.rst).
 
 RTL freeze: commit 0217378. After it, the flush assertion in the dwell control
 was armed only after a reset (commit b2f0ea5), because the top's gate-level
@@ -73,8 +63,8 @@ came from this path); the distributor raises no flush wake while the map
 clears, which had held every partition's root gate open through a clear; and
 a commanded clear waits for padded beats, which could otherwise overrun
 clutter updates waiting behind it and put one dwell's data into another's
-records. No latency or record timing changed. The netlist of route-top-j and
-route-top-k holds all three: its synthesis read the distributor as committed in 6d9e2b7.
+records. No latency or record timing changed. The netlist of route-top-j, route-top-k and
+route-top-m holds all three: its synthesis read the distributor as committed in 6d9e2b7.
 
 ## Targets and results
 
@@ -83,28 +73,28 @@ route-top-k holds all three: its synthesis read the distributor as committed in 
 | Partition setup, SS | slack at least 0 | +16.7 ps | route-part-h |
 | Partition hold, FF | slack at least 0 | +7.9 ps | route-part-h |
 | Partition port register skew, SS | at most 45.5 ps from the mean | 16.8 ps | route-part-h |
-| Top setup, SS | slack at least 0 | +5.0 ps | swap-top-k |
-| Top hold, SS and FF | slack at least 0 | +3.5 ps (route-top-k before the swap stage: -5.5 ps at SS, -2.8 ps at FF) | swap-top-k |
-| Top clock-pin slew, TT | at most 60 ps | 55.4 ps | swap-top-k |
-| Top port register skew, SS | at most 45.5 ps from the mean | 14.9 ps | swap-top-k |
-| Top data slew, SS | at most 320 ps | 2 pins over, 347 and 323 ps (route-top-k: 5 pins, worst 371 ps) | swap-top-k |
-| Flat timing across the hierarchy | slack at least 0 | setup -18.0 ps in func, hold -1.9 ps at FF in both modes; shift setup +46.3 ps | swap-top-k with route-part-h |
+| Top setup, SS | slack at least 0 | +8.1 ps | route-top-m |
+| Top hold, SS and FF | slack at least 0 | +3.7 ps at FF, +12.0 ps at SS (-1.4 ps in the flow's own timing before the swap stage) | route-top-m |
+| Top clock-pin slew, TT | at most 60 ps | 55.1 ps | route-top-m |
+| Top port register skew, SS | at most 45.5 ps from the mean | 15.0 ps | route-top-m |
+| Top data slew, SS | at most 320 ps | 1 pin over, clear_cmd/D at 519 ps (swap-top-k: 2 pins, 347 and 323 ps) | route-top-m |
+| Flat timing across the hierarchy | slack at least 0 | setup +8.1 ps in func at SS, hold +3.7 ps at FF in both modes; shift setup +58.4 ps | route-top-m with route-part-h |
 | Partition clock skew, latency | at most 50 ps inside a partition (plan) | 31.2 ps, 395.5 ps | route-part-h |
-| Core skew across the hierarchy | at most 100 ps | 58.8 ps at SS (716.9 ps at the top's u_regs.count_low_q[2][8] to 775.7 ps at res_take_q[1]), 58.9 ps at FF | route-top-k with route-part-h |
+| Core skew across the hierarchy | at most 100 ps | 65.4 ps at SS (684.1 ps at u_part0's u_fft.u_stage2.delay_re[1][254] to 749.5 ps at the top's res_take_q[1]), 51.8 ps at FF | route-top-m with route-part-h |
 | Partition static IR | 0.6% (its share of 2%) | 0.32% | route-part-h |
-| Top static IR | 1.4% (its share of 2%) | 1.15% (VDD) and 1.06% (VSS) at the bumps; with the partition's 0.32%, 1.47% and 1.38% | route-top-k, swap-top-k |
-| DRC, LVS, routing | no marker beyond a stock block's | both levels: DRC, LVS and routing passing, no router violation | route-part-h, swap-top-k |
+| Top static IR | 1.4% (its share of 2%) | 1.15% (VDD) and 1.06% (VSS) at the bumps; with the partition's 0.32%, 1.47% and 1.38% | route-top-m |
+| DRC, LVS, routing | no marker beyond a stock block's | both levels: DRC, LVS and routing passing, no router violation | route-part-h, route-top-m |
 | Partition utilization | 54% | 53.8% at the floorplan, 57.2% routed | route-part-h |
-| Partition channels | at most 12 um | 11.50 um to the map strips, 3.94 to 4.13 um between partitions | route-top-k |
-| SLVT share | at most 32% of cells | partition 6.7%, top 5.2%, chip 6.5% | swap-top-k with route-part-h |
-| Idle power | at most 15% of full load, standard cells | 13.4% at SS (9.9% at TT) | route-top-k with route-part-h |
+| Partition channels | at most 12 um | 11.50 um to the map strips, 3.94 to 4.13 um between partitions | route-top-m |
+| SLVT share | at most 32% of cells | partition 6.7%, top 5.3%, chip 6.5% | route-top-m with route-part-h |
+| Idle power | at most 15% of full load, standard cells | 13.2% at SS (9.7% at TT) | route-top-m with route-part-h |
 | Throughput, block | at most 64 cycles per gate | 64 (bench `workload`) | ci-c252ec6 |
 | Throughput, partition | at most 256 cycles per gate | 256 (bench `workload`) | ci-c252ec6 |
 | Partition cells | 27,000 estimated by the requirements; 46,500 in the corrected plan | 46,492 at synthesis (FFT_WIDTH 16), 49,874 placed | route-part-h |
 | Top cells | 14,000 estimated by the requirements; 21,300 in the corrected plan | 20,651 at synthesis (sign-off's count), 26,159 placed | route-top-k |
 | RTL line and branch coverage | 90% each | partition 99.3% and 99.3%, top 99.1% and 98.2% | ci-c252ec6 |
 | Mutants caught | 85% of 30, 70% of 20 in control | partition 28 of 30 and 18 of 20 (93% and 90%), top 27 of 30 and 15 of 20 (90% and 75%) | ci-c252ec6, runs/mutants.rst |
-| Scan shift through every chain | all chains | 4 of 4 in the partition, 19 of 19 at the top | route-part-h, route-top-k |
+| Scan shift through every chain | all chains | 4 of 4 in the partition, 19 of 19 at the top | route-part-h, route-top-m |
 
 Runs are listed in runs/runs.rst, the routed runs are described in
 runs/routing.rst, the partition's ECO in runs/eco_part.rst and the clean
