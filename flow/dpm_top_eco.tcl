@@ -380,7 +380,10 @@ proc eco_round {round} {
   # Routing every net again lengthened some: route-top-k's repair mended 7 slew violations here, with 10%
   # of the limit kept free, and the routed database had 5 others, up to 0.371 ns against 0.32 ns; after the
   # swap stage two stayed at 0.347 and 0.323 ns (swap-top-k). The repair keeps 20% free.
-  repair_design -slew_margin 20
+  # Nets longer than 250 um also get a repeater. route-top-m's one net of that length, 339 um from a
+  # repeater in the east column to clear_cmd at the west edge, read 249 ps here, and the route of every
+  # net took it to 519 ps; its 71 nets of 150 to 200 um stayed within the limit.
+  repair_design -slew_margin 20 -max_wire_length 250
 
   # setup and hold repair
   # Sign-off loads one corner at a time and reads port paths a few ps worse than this session. The setup
