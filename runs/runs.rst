@@ -600,6 +600,15 @@ plus the macros. Overflow is global routing's, DRC the sign-off deck's markers b
      - 
      - 
      - 
+   * - eco-top-m-session-trial
+     - dpm_top
+     - route-top-m's global-route database through the stock detailed route and the top's ECO stage in one session, as eco-part-session-trial (4 threads): the first route repeated route-top-m's violation counts (15,805 after the first pass, 5,582 after the second); stopped after about 70 minutes, during the first route, to give the cores to route-top-n
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - ci-2a238ec
      - both
      - .ci/run on a clean clone of commit 2a238ec with an empty HOME (about 35 minutes, at low priority beside route-top-l and a sign-off run); 9 passed
@@ -612,6 +621,15 @@ plus the macros. Overflow is global routing's, DRC the sign-off deck's markers b
    * - ci-80920c0
      - both
      - .ci/run on a clean clone of commit 80920c0 with an empty HOME (29 minutes), with the corrected views in the early sign-off's abstract; 9 passed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ci-9490651
+     - both
+     - .ci/run on a clean clone of commit 9490651 with an empty HOME (19 minutes), with the top flow SDC that times the resets' hold and the flat sessions' reference from the top's sign-off; 9 passed
      - 
      - 
      - 
