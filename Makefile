@@ -54,9 +54,15 @@ signoff-part: build/dpm_part/6_final.odb
 signoff-top: build/dpm_top/6_final.odb
 	signoff run signoff/dpm_top.toml -j $(JOBS) --out build/signoff/dpm_top
 
+# The partition's sign-off runs beside the top's build, which reads only the partition's routed views. It is
+# called without make, so that only one make evaluates the partition's stage stamps, and the top's sign-off,
+# which reads the partition's verdict, waits for it.
 signoff:
-	status=0; \
-	$(MAKE) signoff-part || status=1; \
+	status=0; mkdir -p build/signoff; \
+	$(MAKE) build/dpm_part/6_final.odb || status=1; \
+	signoff run signoff/dpm_part.toml -j $(JOBS) --out build/signoff/dpm_part > build/signoff/dpm_part.log 2>&1 & part=$$!; \
+	$(MAKE) build/dpm_top/6_final.odb || status=1; \
+	wait $$part || status=1; cat build/signoff/dpm_part.log; \
 	$(MAKE) signoff-top || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) own-checks || status=1; \

@@ -120,7 +120,8 @@ placed floorplan against its targets, runs `signoff run --early` on both levels
 and checks that the withdrawn memory shape appears nowhere in the build.
 
 `make signoff` builds both levels to GDS (partition first, then the top on the
-partition's routed views), runs the whole `signoff run` on each, the scan shift
+partition's routed views), runs the whole `signoff run` on each (the
+partition's while the top is built), the scan shift
 simulation through every chain of the final netlists (`make scan-shift`) and
 the project's own checks (`make own-checks`: flat timing across the hierarchy,
 core skew, utilization and channels, SLVT share, idle power, and the
