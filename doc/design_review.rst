@@ -446,3 +446,12 @@ Status after route-top-m
 - Core skew on route-top-m reads 65.4 ps at SS and 51.8 ps at FF; the four
   partitions' register means lie within 3.9 ps of each other and of the top's.
 - K1, K7 and K8 stay open.
+
+Status after route-top-n
+------------------------
+
+- route-top-n, route-top-m's routed database taken again through the ECO
+  stage with a repeater on each net longer than 250 um, reads SIGNOFF PASS;
+  flat timing passes at +2.4 ps setup and +3.2 ps hold, and core skew reads
+  65.0 ps at SS. Neither level has been signed off from a clean checkout.
+- K1, K4 (as a structure), K7 and K8 stay open.

@@ -597,5 +597,47 @@ Flat timing now equals the top's own slack at SS and FF: the ``cfg_smooth``
 path and the partition outputs' hold, which route-top-k missed flat, are met
 on the corrected views, and the port budgets count from the top's own
 reference register (runs/own_checks.rst). The four partitions' register means
-lie within 3.9 ps of each other and of the top's mean. route-top-m replaces
-swap-top-k as the top's database of record.
+lie within 3.9 ps of each other and of the top's mean. route-top-m replaced
+swap-top-k as the top's database of record until route-top-n.
+
+route-top-n
+-----------
+
+route-top-n takes route-top-m's routed database through the ECO stage of
+commit 23b7a61, which also gives a repeater to every net longer than 250 um
+before the route of every net. route-top-m had one such net, the 339 um one to
+``clear_cmd``; the repair found it as the one long wire and mended 7 slew
+violations besides (10 buffers in 8 nets). The ECO stage's report::
+
+    figure                   before          after
+    setup (ps)                 1.98          -8.60
+    hold (ps)                -25.85          -6.05
+    clock slew (ps)            83.2           57.2
+    pins over                    28              0
+    round 1: 94 balance buffers, 3 clock buffers, 614 new, 9 resized and 0 moved cells, 26613 nets routed again
+    0 router violations after the last round, 58 minutes
+
+The route of every net moved setup and hold below zero this time, and the swap
+stage brought them back with 18 swaps (setup +3.87 ps, hold +3.18 ps, no slew
+pin over, in its own timing). Sign-off (``build/signoff/top_n``, the whole
+run, with the electrical pending row removed)::
+
+    SIGNOFF PASS dpm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    pass setup/func/SS: 0.002415 ns (at least 0), s_axis_tvalid to u_dist.table_took_q$_DFF_P_/D
+    pass hold/func/FF: 0.003178 ns (at least 0), u_regs.count_carry_q[2]$_SDFFE_PP0P_/QN to u_regs.count_high_q[2][0]$_SDFF_PN0_/D
+    pass slew/func/TT: 55.594 ps (at most 60), u_fifo.write_ptr_q[4]$_SDFFE_PN0P_/CLK; 0 of 4621 pins over
+    pass port_skew/func/SS/core_clk: 0.014691 ns (at most 0.04545), smp_wake[1]$_DFF_P_/CLK at 0.6417, mean 0.6564; 0 of 181 port registers over
+    pass slew/func/SS: 0 pins over; worst u_part1/scan_in[2] 0.2639 ns (at most 0.32)
+
+Flat timing and core skew with route-part-h (``build/checks_n``)::
+
+    func_SS   setup WNS       2.4 ps TNS         0.0 ps   hold WNS      12.1 ps TNS         0.0 ps
+    func_FF   setup WNS     142.2 ps TNS         0.0 ps   hold WNS       3.2 ps TNS         0.0 ps
+    shift_SS  setup WNS      49.5 ps TNS         0.0 ps   hold WNS      12.1 ps TNS         0.0 ps
+    shift_FF  setup WNS     444.8 ps TNS         0.0 ps   hold WNS       3.2 ps TNS         0.0 ps
+    core_skew: PASS skew 65.0 ps at SS, latency 682.8 ps at u_part0/u_fft.u_stage2.delay_re[1][254]$_DFF_P_/CLK to 747.8 ps at res_take_q[1]$_SDFF_PN0_/CLK, mean 699.6 ps (limit 100 ps)
+
+route-top-n is the top's database of record. Its setup margin (+2.4 ps on the
+input port path into ``u_dist.table_took_q``) is thin, and a run from a clean
+checkout will give another route of every net; the clean run has not been
+made.

@@ -609,6 +609,15 @@ plus the macros. Overflow is global routing's, DRC the sign-off deck's markers b
      - 
      - 
      - 
+   * - route-top-n
+     - dpm_top
+     - route-top-m's routed database through the ECO stage of commit 23b7a61 (a repeater on each net longer than 250 um: one net, clear_cmd's 339 um one; 614 new cells), its full route (58 minutes, 0 router violations; its own timing after it setup -8.60 ps, hold -6.05 ps) and the swap stage (18 swaps, 15 to a slower and 3 to a faster flavour: setup +3.87 ps, hold +3.18 ps, no slew pin over); whole sign-off (top_n): SIGNOFF PASS, 30 checks passing, the record check against route-top-m's recorded figures among them, after the electrical pending row was removed (an ``--only slack,electrical,clocks`` run, top_n_quick, had found nothing under it); own checks with route-part-h pass flat timing (+2.4/+3.2 ps), core skew 65.0 ps, SLVT, scan shift through 19 chains, and partition utilization 57.2% fails; the top's database of record
+     - +2.4
+     - 0.00
+     - +3.2
+     - 0
+     - 0
+     - 69,467
    * - ci-2a238ec
      - both
      - .ci/run on a clean clone of commit 2a238ec with an empty HOME (about 35 minutes, at low priority beside route-top-l and a sign-off run); 9 passed
@@ -650,4 +659,4 @@ partition <eco_part.rst>`_, `make signoff from a clean checkout
 partition's rows by route-part-h (``--only size,placement,slack,clocks,power,routing,ir,electrical --record``), the top's by route-top-m (``--only
 size,placement,slack,power,routing,exceptions,clocks,ir,electrical --record``; the other rows are clean-a's). The pictures are drawn by ``scripts/layout_picture.py``
 from the final DEF, with the command of ``make pictures-routed``: the
-partition of route-part-h and the top of route-top-m (drawn 600 pixels wide).
+partition of route-part-h and the top of route-top-n (drawn 600 pixels wide).

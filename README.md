@@ -15,35 +15,37 @@ FIFO.
 
 ![routed partition (route-part-h), M4 to M6](runs/dpm_part_routed.png)
 
-![routed top (route-top-m), M4 to M7](runs/dpm_top_routed.png)
+![routed top (route-top-n), M4 to M7](runs/dpm_top_routed.png)
 
-The partition is signed off; the top is not, and nothing has yet been signed
-off from a clean checkout. route-part-h, built on the current flow, reads
-SIGNOFF PASS with 29 checks passing (runs/clock_tree.rst). Its tree is balanced
-after the tree builder has run, by measured chains of buffers, which brought
-the clock pins from 116 ps (route-part-e) to 31 ps (route-part-h) apart; the plan asks for a tree that meets
-its share by design, and that one has not been built.
+Both levels read SIGNOFF PASS from the sign-off command, on databases built
+in the working tree; nothing has yet been signed off from a clean checkout,
+and release 1.0 has not been made. route-part-h (stage inputs of commit
+fd49dd5) passes 29 checks (runs/clock_tree.rst). Its tree is balanced after
+the tree builder has run, by measured chains of buffers, which brought the
+clock pins from 116 ps (route-part-e) to 31 ps (route-part-h) apart; the plan
+asks for a tree that meets its share by design, and that one has not been
+built.
 
-The top's database of record is route-top-m (stage inputs of commit 9aacc47,
-on route-part-h's views), built from placement by `make final-top`: its ECO
-stage balances the clock once more on extracted parasitics, repairs and routes
-every net again, and the swap stage then repairs hold by swaps between
-threshold-voltage flavours of one footprint. Its whole sign-off run passes 28
-checks, DRC, LVS, equivalence, gate-level simulation, slack in both modes at
-every corner (setup +8.1 ps, hold +3.7 ps), clocks, IR, routing, power, levels
-and goals among them. One data pin stays over the slew limit: `clear_cmd/D`
-at 519 ps against 320 ps, at the end of a 328 um net that the ECO's route of
-every net lengthened from 40 to 64 fF of wire after its repair had seen 249
-ps there; it is pending, and a repair that routes only the changed nets did
-not work (signoff/pending, runs/runs.rst). Sign-off output is in
-build/signoff/top_m. The own checks on route-top-m with route-part-h pass flat
-timing across the hierarchy (setup +8.1 ps, hold +3.7 ps), core skew (65.4 ps
-at SS), the SLVT share, idle power, the scan input proof and the scan shift
-through all 19 chains; partition utilization misses at 57.2% (route-part-h).
+The top's database of record is route-top-n (stage inputs of commit 23b7a61,
+on route-part-h's views): route-top-m's routed database (commit 9aacc47,
+built from placement by `make final-top`) taken again through the ECO stage,
+which now also puts a repeater on any net longer than 250 um, and the swap
+stage. The ECO balances the clock once more on extracted parasitics, repairs
+and routes every net again; the swap stage repairs what that route moved by
+swaps between threshold-voltage flavours of one footprint. Its whole sign-off
+run reads SIGNOFF PASS with 30 checks passing, DRC, LVS, equivalence,
+gate-level simulation, slack in both modes at every corner (setup +2.4 ps,
+hold +3.2 ps), clocks, electrical, IR, routing, power and record among them
+(build/signoff/top_n). route-top-m itself missed on one data pin,
+`clear_cmd/D` at 519 ps, at the end of a 339 um net that its ECO's route had
+lengthened; route-top-n's repeater on that net removed it. The own checks on
+route-top-n with route-part-h pass flat timing across the hierarchy (setup
++2.4 ps, hold +3.2 ps), core skew (65.0 ps at SS), the SLVT share, idle power,
+the scan input proof and the scan shift through all 19 chains; partition
+utilization misses at 57.2% (route-part-h), the one row in `signoff/pending`.
 Flat timing takes the port budgets' reference register from the top's own
 sign-off run, since in a flat session the mean clock arrival would take in the
-partitions' registers (runs/own_checks.rst). Every miss is listed in
-`signoff/pending` with its figure and cause. The last `make signoff` from a
+partitions' registers (runs/own_checks.rst). The last `make signoff` from a
 clean checkout is clean-a, on an older flow (runs/clean_signoff.rst).
 
 RTL freeze: commit 0217378. After it, the flush assertion in the dwell control
@@ -63,8 +65,8 @@ came from this path); the distributor raises no flush wake while the map
 clears, which had held every partition's root gate open through a clear; and
 a commanded clear waits for padded beats, which could otherwise overrun
 clutter updates waiting behind it and put one dwell's data into another's
-records. No latency or record timing changed. The netlist of route-top-j, route-top-k and
-route-top-m holds all three: its synthesis read the distributor as committed in 6d9e2b7.
+records. No latency or record timing changed. The netlist of route-top-j to
+route-top-n holds all three: its synthesis read the distributor as committed in 6d9e2b7.
 
 ## Targets and results
 
@@ -73,20 +75,20 @@ route-top-m holds all three: its synthesis read the distributor as committed in 
 | Partition setup, SS | slack at least 0 | +16.7 ps | route-part-h |
 | Partition hold, FF | slack at least 0 | +7.9 ps | route-part-h |
 | Partition port register skew, SS | at most 45.5 ps from the mean | 16.8 ps | route-part-h |
-| Top setup, SS | slack at least 0 | +8.1 ps | route-top-m |
-| Top hold, SS and FF | slack at least 0 | +3.7 ps at FF, +12.0 ps at SS (-1.4 ps in the flow's own timing before the swap stage) | route-top-m |
-| Top clock-pin slew, TT | at most 60 ps | 55.1 ps | route-top-m |
-| Top port register skew, SS | at most 45.5 ps from the mean | 15.0 ps | route-top-m |
-| Top data slew, SS | at most 320 ps | 1 pin over, clear_cmd/D at 519 ps (swap-top-k: 2 pins, 347 and 323 ps) | route-top-m |
-| Flat timing across the hierarchy | slack at least 0 | setup +8.1 ps in func at SS, hold +3.7 ps at FF in both modes; shift setup +58.4 ps | route-top-m with route-part-h |
+| Top setup, SS | slack at least 0 | +2.4 ps | route-top-n |
+| Top hold, SS and FF | slack at least 0 | +3.2 ps at FF, +12.1 ps at SS (-6.1 ps in the flow's own timing before the swap stage) | route-top-n |
+| Top clock-pin slew, TT | at most 60 ps | 55.6 ps | route-top-n |
+| Top port register skew, SS | at most 45.5 ps from the mean | 14.7 ps | route-top-n |
+| Top data slew, SS | at most 320 ps | 0 pins over, worst 264 ps at u_part1/scan_in[2] (route-top-m: 1 pin, 519 ps) | route-top-n |
+| Flat timing across the hierarchy | slack at least 0 | setup +2.4 ps in func at SS, hold +3.2 ps at FF in both modes; shift setup +49.5 ps | route-top-n with route-part-h |
 | Partition clock skew, latency | at most 50 ps inside a partition (plan) | 31.2 ps, 395.5 ps | route-part-h |
-| Core skew across the hierarchy | at most 100 ps | 65.4 ps at SS (684.1 ps at u_part0's u_fft.u_stage2.delay_re[1][254] to 749.5 ps at the top's res_take_q[1]), 51.8 ps at FF | route-top-m with route-part-h |
+| Core skew across the hierarchy | at most 100 ps | 65.0 ps at SS (682.8 ps at u_part0's u_fft.u_stage2.delay_re[1][254] to 747.8 ps at the top's res_take_q[1]) | route-top-n with route-part-h |
 | Partition static IR | 0.6% (its share of 2%) | 0.32% | route-part-h |
-| Top static IR | 1.4% (its share of 2%) | 1.15% (VDD) and 1.06% (VSS) at the bumps; with the partition's 0.32%, 1.47% and 1.38% | route-top-m |
-| DRC, LVS, routing | no marker beyond a stock block's | both levels: DRC, LVS and routing passing, no router violation | route-part-h, route-top-m |
+| Top static IR | 1.4% (its share of 2%) | 1.15% (VDD) and 1.06% (VSS) at the bumps; with the partition's 0.32%, 1.47% and 1.38% | route-top-n |
+| DRC, LVS, routing | no marker beyond a stock block's | both levels: DRC, LVS and routing passing, no router violation | route-part-h, route-top-n |
 | Partition utilization | 54% | 53.8% at the floorplan, 57.2% routed | route-part-h |
-| Partition channels | at most 12 um | 11.50 um to the map strips, 3.94 to 4.13 um between partitions | route-top-m |
-| SLVT share | at most 32% of cells | partition 6.7%, top 5.3%, chip 6.5% | route-top-m with route-part-h |
+| Partition channels | at most 12 um | 11.50 um to the map strips, 3.94 to 4.13 um between partitions | route-top-n |
+| SLVT share | at most 32% of cells | partition 6.7%, top 5.3%, chip 6.5% | route-top-n with route-part-h |
 | Idle power | at most 15% of full load, standard cells | 13.2% at SS (9.7% at TT) | route-top-m with route-part-h |
 | Throughput, block | at most 64 cycles per gate | 64 (bench `workload`) | ci-c252ec6 |
 | Throughput, partition | at most 256 cycles per gate | 256 (bench `workload`) | ci-c252ec6 |
@@ -94,7 +96,7 @@ route-top-m holds all three: its synthesis read the distributor as committed in 
 | Top cells | 14,000 estimated by the requirements; 21,300 in the corrected plan | 20,651 at synthesis (sign-off's count), 26,159 placed | route-top-k |
 | RTL line and branch coverage | 90% each | partition 99.3% and 99.3%, top 99.1% and 98.2% | ci-c252ec6 |
 | Mutants caught | 85% of 30, 70% of 20 in control | partition 28 of 30 and 18 of 20 (93% and 90%), top 27 of 30 and 15 of 20 (90% and 75%) | ci-c252ec6, runs/mutants.rst |
-| Scan shift through every chain | all chains | 4 of 4 in the partition, 19 of 19 at the top | route-part-h, route-top-m |
+| Scan shift through every chain | all chains | 4 of 4 in the partition, 19 of 19 at the top | route-part-h, route-top-n |
 
 Runs are listed in runs/runs.rst, the routed runs are described in
 runs/routing.rst, the partition's ECO in runs/eco_part.rst and the clean
