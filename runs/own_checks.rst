@@ -456,3 +456,22 @@ The flat sessions took the reference registers from the top's effective SDC:
 for ``core_clk`` ``u_dist.shadow_q[16][10]`` at SS and ``cfg_notch[0]`` at FF
 in both modes, for ``reg_clk`` ``access_wdata[0]``. The partition's figures and its
 scan shift are route-part-h's and were not run again.
+
+route-top-n
+-----------
+
+``make own-checks`` on route-top-n's whole sign-off run and route-part-h's
+(``CHECKS_DIR=build/checks_n``, ``TOP_NETLIST``, ``TOP_PARASITICS`` and
+``TOP_SIGNOFF`` from ``build/signoff/top_n``), commit 39b2101, and the scan
+shift of the top's final netlist (``SCAN_SHIFT_WORK=build/scan_shift_n``)::
+
+   flat_timing: PASS worst setup 2.4 ps (func_SS), worst hold 3.2 ps (func_FF)
+   core_skew: PASS skew 65.0 ps at SS, latency 682.8 ps at u_part0/u_fft.u_stage2.delay_re[1][254]$_DFF_P_/CLK to 747.8 ps at res_take_q[1]$_SDFF_PN0_/CLK, mean 699.6 ps (limit 100 ps)
+   floorplan_figures: FAIL partition utilization 57.2% (target 54 +-2), widest channel 11.50 um u_part1 to u_map.u_map_ram0.u_macro (limit 12 um)
+   slvt_share: PASS dpm_part 6.7%, dpm_top 5.3%, chip 6.5% (limit 32%)
+   idle_power: PASS idle 9.961 mW of sustained 75.716 mW at SS, 13.2% (TT 9.7%, limit 15%)
+   scan_input_proof: PASS the scan inputs reach only SI pins of scan flops whose SE follows scan_en, and those flops' next state with SE low does not depend on SI
+   scan_shift: PASS 19 chains
+
+The partition's figures and its scan shift are route-part-h's and were not
+run again.

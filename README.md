@@ -89,7 +89,7 @@ route-top-n holds all three: its synthesis read the distributor as committed in 
 | Partition utilization | 54% | 53.8% at the floorplan, 57.2% routed | route-part-h |
 | Partition channels | at most 12 um | 11.50 um to the map strips, 3.94 to 4.13 um between partitions | route-top-n |
 | SLVT share | at most 32% of cells | partition 6.7%, top 5.3%, chip 6.5% | route-top-n with route-part-h |
-| Idle power | at most 15% of full load, standard cells | 13.2% at SS (9.7% at TT) | route-top-m with route-part-h |
+| Idle power | at most 15% of full load, standard cells | 13.2% at SS (9.7% at TT) | route-top-n with route-part-h |
 | Throughput, block | at most 64 cycles per gate | 64 (bench `workload`) | ci-c252ec6 |
 | Throughput, partition | at most 256 cycles per gate | 256 (bench `workload`) | ci-c252ec6 |
 | Partition cells | 27,000 estimated by the requirements; 46,500 in the corrected plan | 46,492 at synthesis (FFT_WIDTH 16), 49,874 placed | route-part-h |
