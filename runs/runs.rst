@@ -618,6 +618,15 @@ plus the macros. Overflow is global routing's, DRC the sign-off deck's markers b
      - 0
      - 0
      - 69,467
+   * - handoff-top-n
+     - both
+     - ``make handoff HANDOFF_DIR=build/handoff_n`` on route-part-h and route-top-n, commit 7e04ab7, about 11 minutes: every view of both levels written (GDS, LEF, Liberty at SS, TT and FF, final netlist, SPEF, SDC of func and shift), exit 0
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - ci-2a238ec
      - both
      - .ci/run on a clean clone of commit 2a238ec with an empty HOME (about 35 minutes, at low priority beside route-top-l and a sign-off run); 9 passed
