@@ -654,6 +654,15 @@ plus the macros. Overflow is global routing's, DRC the sign-off deck's markers b
      - 
      - 
      - 
+   * - ci-fd170af
+     - both
+     - .ci/run on a clean clone of commit fd170af with an empty HOME (23 minutes, beside the hand-off run and the own checks); 9 passed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records: `first synthesis and width <part_synthesis.rst>`_, `first
 placements <placement.rst>`_, `late dwell tag <dwell_tag.rst>`_, `checks
