@@ -584,7 +584,7 @@ plus the macros. Overflow is global routing's, DRC the sign-off deck's markers b
      - 
    * - route-top-m
      - dpm_top
-     - stage inputs of commit 9aacc47 (the flow SDC that times the resets' hold through the scan bypass, the ECO's clock-pin repair down to 52 ps and its data slew repair with 20% margin, the swap stage reading paths from the endpoint, the scan inputs' setup left out of the flow SDC, and route-part-h's views without the output load, with the earliest clock-to-output at FF and derated input tables), by ``make final-top`` from placement, 15:47 to 17:46: detailed routing 53 minutes, ECO 55 minutes (94 balance buffers, 3 clock-pin copies, 613 new cells; its own timing from setup +1.98 ps, hold -25.85 ps and 28 clock pins over 60 ps to +8.12 ps, -1.39 ps and none), swap stage 5 swaps to hold +3.72 ps; whole sign-off (top_m): 28 checks pass, DRC, LVS, equivalence, gate-level simulation, slack at every corner in both modes, clocks (clock-pin slew 55.1 ps at TT, port skew 15.0 ps), IR (1.15% VDD, 1.06% VSS) among them; open: electrical, clear_cmd/D at 0.519 ns; failed: record, whose figures were route-top-k's (written again by ``--record``, top_m_rec); own checks with route-part-h: flat setup +8.1 ps, flat hold +3.7 ps, core skew 65.4 ps at SS, SLVT 6.7/5.3/6.5%, idle power 13.2% at SS, scan input proof and scan shift through 19 chains pass, partition utilization 57.2% fails; the top's database of record
+     - stage inputs of commit 9aacc47 (the flow SDC that times the resets' hold through the scan bypass, the ECO's clock-pin repair down to 52 ps and its data slew repair with 20% margin, the swap stage reading paths from the endpoint, the scan inputs' setup left out of the flow SDC, and route-part-h's views without the output load, with the earliest clock-to-output at FF and derated input tables), by ``make final-top`` from placement, 15:47 to 17:46: detailed routing 53 minutes, ECO 55 minutes (94 balance buffers, 3 clock-pin copies, 613 new cells; its own timing from setup +1.98 ps, hold -25.85 ps and 28 clock pins over 60 ps to +8.12 ps, -1.39 ps and none), swap stage 5 swaps to hold +3.72 ps; whole sign-off (top_m): 28 checks pass, DRC, LVS, equivalence, gate-level simulation, slack at every corner in both modes, clocks (clock-pin slew 55.1 ps at TT, port skew 15.0 ps), IR (1.15% VDD, 1.06% VSS) among them; open: electrical, clear_cmd/D at 0.519 ns; failed: record, whose figures were route-top-k's (written again by ``--record``, top_m_rec); own checks with route-part-h: flat setup +8.1 ps, flat hold +3.7 ps, core skew 65.4 ps at SS, SLVT 6.7/5.3/6.5%, idle power 13.2% at SS, scan input proof and scan shift through 19 chains pass, partition utilization 57.2% fails; the top's database of record until route-top-n
      - +8.1
      - 0.00
      - +3.7
