@@ -359,6 +359,23 @@ proc balance_clock {} {
   return $inserted
 }
 
+# placed cells locked, and released again
+proc lock_placed {} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  return $locked
+}
+proc unlock {locked} {
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # one round: repair, legalize, route the changed nets
 proc eco_round {round} {
   global reports
@@ -368,13 +385,24 @@ proc eco_round {round} {
     dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
   set pins_before [net_pins]
-  global_route -start_incremental
+  # The incremental session allows congestion, as its end below does. In the clean rebuild of e2e3929
+  # (clean-b) the parasitics update after the 56th balance buffer stopped the stage with GRT-0232 (routing
+  # congestion too high), with all placed cells moved and again with them locked; route-top-m's database
+  # had passed the same step. Every net is routed globally again below, with the global routing stage's
+  # congestion iterations.
+  global_route -start_incremental -allow_congestion
+  # Every placed cell is locked while the clock buffers go in. insert_buffer asks the legalizer for a place
+  # beside the pin; in clean-b the 56th balance buffer, the 16th near the moment unit's clock column, had
+  # the legalizer move all 25,030 placed cells. Locked, only the new buffers move (56 to 108 cells in a
+  # run on clean-b's routed database); the legalization of the round places them again below.
+  set locked [lock_placed]
   set balance_buffers 0
   if {$round == 1} {
     set ::top_balance_count 0
     set balance_buffers [balance_clock]
   }
   set clock_buffers [repair_clock_pins]
+  unlock $locked
 
   # slew, capacitance and fanout
   # Routing every net again lengthened some: route-top-k's repair mended 7 slew violations here, with 10%
