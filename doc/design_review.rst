@@ -455,3 +455,14 @@ Status after route-top-n
   flat timing passes at +2.4 ps setup and +3.2 ps hold, and core skew reads
   65.0 ps at SS. Neither level has been signed off from a clean checkout.
 - K1, K4 (as a structure), K7 and K8 stay open.
+
+Status after clean-b
+--------------------
+
+- The clean rebuild clean-b (runs/clean_signoff.rst) reads SIGNOFF PASS on the
+  partition and SIGNOFF FAIL on the top: setup misses by 22.8 ps on
+  ``s_axis_tvalid`` to ``u_dist.table_took_q``, a register placed at the
+  far corner from its port. Its ECO stage first stopped on the incremental
+  global route (GRT-0232), fixed in commit e7d43d1. Nothing is signed off from
+  a clean checkout.
+- K1, K4 (as a structure), K7 and K8 stay open.

@@ -2,6 +2,120 @@
 make signoff from a clean checkout
 =====================================
 
+clean-b
+-------
+
+``make signoff`` started at 21:17 in a fresh clone of commit e2e3929 with an
+empty ``build/``, on the pinned thread counts (eight for the partition, twelve
+for the top), with nothing else running on the machine. The partition was
+built to GDS and its views by 22:41, its whole sign-off ran beside the top's
+build, and the top reached detailed routing (0 router violations, 54
+minutes). The top's ECO stage then stopped four minutes in::
+
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+   [WARNING EST-0165] Exception during parasitic update: GRT-0232.
+   [ERROR EST-0104] inconsistent parasitics state
+
+The parasitics update after the 56th clock balance buffer (the 16th near the
+moment unit's clock column) ran the incremental global route, which stops on
+congestion unless allowed; just before it, the legalizer had moved all 25,030
+placed cells (``Total cells: 25030`` in its summary). The make target went on
+to the scan shift, own checks and withdrawn-shape check, which failed for want
+of the top's database, and ended after 2 hours 37 minutes. Three runs of the
+ECO stage's first part on that routed database found the fix (eco-grt-b1 to
+b3 in the run log): with the placed cells locked while the clock buffers go in,
+the legalizer moved only the new buffers and the same error came after the
+108th cell; with the incremental session started with ``-allow_congestion`` as
+well, the stage went on through the repair and the legalization of 700 cells.
+Commit e7d43d1 holds both changes.
+
+``make signoff`` was then run again in the same clone at e7d43d1 (00:31 to
+02:35, 2 hours 5 minutes). Only the top's ECO stage and the stages after it had changed
+inputs (the stage stamps of every other stage checked against the files of
+e7d43d1), so only those were built again; the partition's whole sign-off ran
+again as the target always runs it. **This is therefore not a run of one
+commit from an empty build/**: the partition and the top up to detailed
+routing are from e2e3929, whose files for those stages are the same as
+e7d43d1's, and the rest from e7d43d1. Release 1.0 was not made.
+
+Partition (from empty, both make runs; the second sign-off gave the same
+figures)::
+
+   SIGNOFF PASS dpm_part: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Setup +17.8 ps at SS (``u_products.word_low[37]`` to
+``u_write_pass.power_q[31]``), hold +7.4 ps at FF, port register skew 15.0 ps
+at SS, clock-pin slew 49.4 ps at TT, clock skew 31.3 ps at 395.4 ps of
+latency, worst data slew 280 ps, IR 0.31% (VDD) and 0.32% (VSS), DRC 0,
+49,884 placed cells, 57.2% utilization, 17.3 mW. route-part-h had +16.7 ps,
++7.9 ps and 16.8 ps: the clean build is close to it but not the same database
+(its detailed route ended at 181,591 um of wire against route-part-h's
+181,547 um, from the same synthesized, placed and stitched netlists, which
+were byte for byte equal). ``lock`` reads not applicable in the clone, since
+the sign-off command finds no lock to compare beside it; in the working tree
+it passes.
+
+Top::
+
+   SIGNOFF FAIL dpm_top (not signed off): 27 passed; failed: slack, record; not applicable: lock, frozen, antenna, rebuilt, faults
+   fail setup/func/SS: -0.022782 ns (at least 0), s_axis_tvalid to u_dist.table_took_q$_DFF_P_/D; 1 of 10011 endpoints miss, by 0.02278 ns in all
+   fail setup_slack_ns: -0.022782, recorded as 0.008119 (within 0.0182)
+
+Everything else passes: DRC (0 markers beyond a stock block's), LVS,
+equivalence, gate-level simulation, hold (+3.8 ps at FF, +24.0 ps at SS, in
+both modes), clock-pin slew 51.3 ps at TT, port register skew 18.3 ps at SS,
+data slew (worst 319.8 ps at ``u_dist.table_took_q/D``, against 320 ps), IR
+1.15% (VDD) and 1.06% (VSS), levels, routing and power (86.1 mW). 25,655
+placed cells. The ECO stage's own figures, on extraction before and after its
+route of every net::
+
+   before: setup -19.36 ps, hold -18.14 ps, TNS -19.36 ps, clock-pin slew 67.0 ps (15 pins over 60 ps)
+   round 1: 113 balance buffers, 5 clock buffers, 682 new, 18 resized and 0 moved cells, 26869 nets routed again
+   after: setup -24.57 ps, hold -2.69 ps, TNS -37.03 ps, clock-pin slew 54.3 ps (0 pins over 60 ps)
+   0 router violations after the last round, 72 minutes
+
+and the swap stage (13 swaps) took it to setup -22.15 ps and hold +3.82 ps.
+
+The one failing path is route-top-n's thinnest (+2.4 ps there). Its start is
+the input port ``s_axis_tvalid`` on the west edge (0, 148.8 um) with 410 ps of
+input delay after the reference register's clock; the logic that forms the
+take sits beside the port (``input130``, ``_33584_``, ``_33585_`` at x = 3.5 to
+5.5 um), and the register ``u_dist.table_took_q`` stands at (349.7, 236.5 um),
+the north-east corner, beside the beat table logic that reads it
+(``table_beat = table_base_q + table_took_q``). Three repeaters carry the
+signal some 480 um across the die, and the last net, from ``wire6783`` at
+(222.7, 121.2 um), arrives with 318 ps of slew and 106 ps of wire delay. The
+path is a placement of one register between a port at one edge and its loads
+at the opposite corner, and on clean-b's route it is 25 ps longer than on
+route-top-m's. It stays open (signoff/pending). Not tried: a placement
+bound that keeps the take logic and the register together, or the register
+moved toward the port with the repeaters on its output side, where the table
+logic has the rest of the cycle.
+
+Scan shift and own checks, with clean-b's sign-off netlists and parasitics of
+both levels::
+
+   scan_shift: PASS 4 chains
+   scan_shift: PASS 19 chains
+   func_SS   setup WNS     -22.8 ps TNS       -22.8 ps   hold WNS      24.0 ps TNS         0.0 ps
+   func_FF   setup WNS      96.1 ps TNS         0.0 ps   hold WNS       3.8 ps TNS         0.0 ps
+   shift_SS  setup WNS      62.0 ps TNS         0.0 ps   hold WNS      24.0 ps TNS         0.0 ps
+   shift_FF  setup WNS     443.3 ps TNS         0.0 ps   hold WNS       3.8 ps TNS         0.0 ps
+   flat_timing: FAIL worst setup -22.8 ps (func_SS), worst hold 3.8 ps (func_FF)
+   SS all registers 36432 latency min 673.0 max 730.9 mean 709.9 skew 57.9 ps
+   core_skew: PASS skew 59.6 ps at FF, latency 415.4 ps at u_map.clear_addr_q[9]$_SDFFE_PP0P_/CLK to 475.0 ps at res_take_q[1]$_SDFF_PN0_/CLK, mean 442.1 ps (limit 100 ps)
+   floorplan_figures: FAIL partition utilization 57.2% (target 54 +-2), widest channel 11.50 um u_part1 to u_map.u_map_ram0.u_macro (limit 12 um)
+   slvt_share: PASS dpm_part 6.7%, dpm_top 5.3%, chip 6.5% (limit 32%)
+   idle_power: PASS idle 10.190 mW of sustained 75.963 mW at SS, 13.4% (TT 9.9%, limit 15%)
+   scan_input_proof: PASS the scan inputs reach only SI pins of scan flops whose SE follows scan_en, and those flops' next state with SE low does not depend on SI
+   PASS fakeram7_64x256 is absent from the platform copy and from 102 built files
+
+The make target ends with a failure, from the top's sign-off and the two own
+checks that fail.
+The routed pictures of clean-b are ``clean_b_dpm_part_routed.png`` and
+``clean_b_dpm_top_routed.png`` in this folder (M4 to M7, 600 pixels wide).
+
+
 clean-a
 -------
 

@@ -663,6 +663,60 @@ plus the macros. Overflow is global routing's, DRC the sign-off deck's markers b
      - 
      - 
      - 
+   * - clean-b
+     - dpm_part
+     - ``make signoff`` in a fresh clone of commit e2e3929 with an empty ``build/`` (8 threads): synthesis, placed and stitched netlists byte for byte those of route-part-h, detailed routing 181,591 um (route-part-h 181,547 um), ECO 33 minutes (its own timing to setup +17.83 ps, hold +4.86 ps), GDS and views by 22:41; whole sign-off beside the top's build: SIGNOFF PASS, 28 checks (``lock`` not applicable in the clone), port register skew 15.0 ps, clock-pin slew 49.4 ps, IR 0.32%; the same verdict and figures again in the second make run at e7d43d1, whose partition stage stamps matched
+     - +17.8
+     - 0.00
+     - +7.4
+     - 0
+     - 0
+     - 8,075
+   * - clean-b
+     - dpm_top
+     - the same make run, on clean-b's partition views: placement to detailed routing 22:42 to 23:49 (0 router violations); the ECO stage of e2e3929 stopped with GRT-0232 after the 56th clock balance buffer; after commit e7d43d1, ``make signoff`` again in the same clone rebuilt only the ECO stage and those after it: ECO 72 minutes (113 balance buffers, 5 clock-pin copies, 682 new cells; its own timing from setup -19.36 ps, hold -18.14 ps to -24.57 ps, -2.69 ps), swap stage 13 swaps to setup -22.15 ps, hold +3.82 ps; whole sign-off: SIGNOFF FAIL, 27 checks pass (DRC, LVS, equivalence, gate-level simulation, clocks with clock-pin slew 51.3 ps and port skew 18.3 ps, electrical with the worst data slew 319.8 ps, IR 1.15%/1.06%, levels), failed: slack (setup -22.8 ps, s_axis_tvalid to u_dist.table_took_q, one endpoint) and record (setup slack against route-top-m's +8.1 ps); not a run of one commit from an empty build (runs/clean_signoff.rst)
+     - -22.8
+     - -0.02
+     - +3.8
+     - 0
+     - 0
+     - 69,520
+   * - eco-grt-b1
+     - dpm_top
+     - clean-b's routed database through the ECO stage of e2e3929 as far as the clock balance, with each balance buffer's pin printed (12 threads): the same GRT-0232 stop after the 56th buffer, the legalizer having moved all 25,030 placed cells
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - eco-grt-b2
+     - dpm_top
+     - the same with every placed cell locked while the clock buffers go in: the legalizer moved 56, 107 and 108 cells, and the same GRT-0232 stop followed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - eco-grt-b3
+     - dpm_top
+     - the same with the lock and the incremental session started with ``-allow_congestion`` (commit e7d43d1): clock balance (113 buffers), clock-pin copies, repair and the legalization of 700 cells passed; stopped by the trial script before routing
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ci-e7d43d1
+     - both
+     - .ci/run on a clean clone of commit e7d43d1 with an empty HOME (26 minutes, at low priority beside clean-b's top ECO); 9 passed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records: `first synthesis and width <part_synthesis.rst>`_, `first
 placements <placement.rst>`_, `late dwell tag <dwell_tag.rst>`_, `checks
@@ -677,4 +731,5 @@ partition <eco_part.rst>`_, `make signoff from a clean checkout
 partition's rows by route-part-h (``--only size,placement,slack,clocks,power,routing,ir,electrical --record``), the top's by route-top-m (``--only
 size,placement,slack,power,routing,exceptions,clocks,ir,electrical --record``; the other rows are clean-a's). The pictures are drawn by ``scripts/layout_picture.py``
 from the final DEF, with the command of ``make pictures-routed``: the
-partition of route-part-h and the top of route-top-n (drawn 600 pixels wide).
+partition of route-part-h and the top of route-top-n (drawn 600 pixels wide);
+``clean_b_dpm_part_routed.png`` and ``clean_b_dpm_top_routed.png`` are clean-b's, drawn the same way.

@@ -18,8 +18,18 @@ FIFO.
 ![routed top (route-top-n), M4 to M7](runs/dpm_top_routed.png)
 
 Both levels read SIGNOFF PASS from the sign-off command, on databases built
-in the working tree; nothing has yet been signed off from a clean checkout,
-and release 1.0 has not been made. route-part-h (stage inputs of commit
+in the working tree (route-part-h and route-top-n below). **Nothing is signed
+off from a clean checkout, and release 1.0 has not been made.** The clean
+rebuild clean-b (runs/clean_signoff.rst) started from an empty `build/` at
+commit e2e3929; its top ECO stage stopped on the incremental global route
+(GRT-0232), which commit e7d43d1 fixes, and `make signoff` then went on in the
+same clone at e7d43d1, rebuilding only the stages whose inputs had changed.
+There the partition reads SIGNOFF PASS (28 checks) and the top SIGNOFF FAIL:
+27 checks pass, and setup misses by 22.8 ps on one endpoint,
+`s_axis_tvalid` to `u_dist.table_took_q`, a register placed at the
+north-east corner, some 480 um of wire from its port on the west edge
+(route-top-n's thinnest path, +2.4 ps there). That miss is open and listed in
+`signoff/pending`. route-part-h (stage inputs of commit
 fd49dd5) passes 29 checks (runs/clock_tree.rst). Its tree is balanced after
 the tree builder has run, by measured chains of buffers, which brought the
 clock pins from 116 ps (route-part-e) to 31 ps (route-part-h) apart; the plan
@@ -46,7 +56,7 @@ utilization misses at 57.2% (route-part-h), the one row in `signoff/pending`.
 Flat timing takes the port budgets' reference register from the top's own
 sign-off run, since in a flat session the mean clock arrival would take in the
 partitions' registers (runs/own_checks.rst). The last `make signoff` from a
-clean checkout is clean-a, on an older flow (runs/clean_signoff.rst).
+clean checkout is clean-b, described above (runs/clean_signoff.rst).
 
 RTL freeze: commit 0217378. After it, the flush assertion in the dwell control
 was armed only after a reset (commit b2f0ea5), because the top's gate-level
@@ -70,34 +80,38 @@ route-top-n holds all three: its synthesis read the distributor as committed in 
 
 ## Targets and results
 
-| Item | Target | Measured | Run |
-|---|---|---|---|
-| Partition setup, SS | slack at least 0 | +16.7 ps | route-part-h |
-| Partition hold, FF | slack at least 0 | +7.9 ps | route-part-h |
-| Partition port register skew, SS | at most 45.5 ps from the mean | 16.8 ps | route-part-h |
-| Top setup, SS | slack at least 0 | +2.4 ps | route-top-n |
-| Top hold, SS and FF | slack at least 0 | +3.2 ps at FF, +12.1 ps at SS (-6.1 ps in the flow's own timing before the swap stage) | route-top-n |
-| Top clock-pin slew, TT | at most 60 ps | 55.6 ps | route-top-n |
-| Top port register skew, SS | at most 45.5 ps from the mean | 14.7 ps | route-top-n |
-| Top data slew, SS | at most 320 ps | 0 pins over, worst 264 ps at u_part1/scan_in[2] (route-top-m: 1 pin, 519 ps) | route-top-n |
-| Flat timing across the hierarchy | slack at least 0 | setup +2.4 ps in func at SS, hold +3.2 ps at FF in both modes; shift setup +49.5 ps | route-top-n with route-part-h |
-| Partition clock skew, latency | at most 50 ps inside a partition (plan) | 31.2 ps, 395.5 ps | route-part-h |
-| Core skew across the hierarchy | at most 100 ps | 65.0 ps at SS (682.8 ps at u_part0's u_fft.u_stage2.delay_re[1][254] to 747.8 ps at the top's res_take_q[1]) | route-top-n with route-part-h |
-| Partition static IR | 0.6% (its share of 2%) | 0.32% | route-part-h |
-| Top static IR | 1.4% (its share of 2%) | 1.15% (VDD) and 1.06% (VSS) at the bumps; with the partition's 0.32%, 1.47% and 1.38% | route-top-n |
-| DRC, LVS, routing | no marker beyond a stock block's | both levels: DRC, LVS and routing passing, no router violation | route-part-h, route-top-n |
-| Partition utilization | 54% | 53.8% at the floorplan, 57.2% routed | route-part-h |
-| Partition channels | at most 12 um | 11.50 um to the map strips, 3.94 to 4.13 um between partitions | route-top-n |
-| SLVT share | at most 32% of cells | partition 6.7%, top 5.3%, chip 6.5% | route-top-n with route-part-h |
-| Idle power | at most 15% of full load, standard cells | 13.2% at SS (9.7% at TT) | route-top-n with route-part-h |
-| Throughput, block | at most 64 cycles per gate | 64 (bench `workload`) | ci-c252ec6 |
-| Throughput, partition | at most 256 cycles per gate | 256 (bench `workload`) | ci-c252ec6 |
-| Partition cells | 27,000 estimated by the requirements; 46,500 in the corrected plan | 46,492 at synthesis (FFT_WIDTH 16), 49,874 placed | route-part-h |
-| Top cells | 14,000 estimated by the requirements; 21,300 in the corrected plan | 20,651 at synthesis (sign-off's count), 26,159 placed | route-top-k |
-| RTL line and branch coverage | 90% each | partition 99.3% and 99.3%, top 99.1% and 98.2% | ci-c252ec6 |
-| Mutants caught | 85% of 30, 70% of 20 in control | partition 28 of 30 and 18 of 20 (93% and 90%), top 27 of 30 and 15 of 20 (90% and 75%) | ci-c252ec6, runs/mutants.rst |
-| Scan shift through every chain | all chains | 4 of 4 in the partition, 19 of 19 at the top | route-part-h, route-top-n |
+| Item | Target | Measured | Run | Clean rebuild (clean-b) |
+|---|---|---|---|---|
+| Partition setup, SS | slack at least 0 | +16.7 ps | route-part-h | +17.8 ps |
+| Partition hold, FF | slack at least 0 | +7.9 ps | route-part-h | +7.4 ps |
+| Partition port register skew, SS | at most 45.5 ps from the mean | 16.8 ps | route-part-h | 15.0 ps |
+| Top setup, SS | slack at least 0 | +2.4 ps | route-top-n | **-22.8 ps** (one endpoint, s_axis_tvalid to u_dist.table_took_q) |
+| Top hold, SS and FF | slack at least 0 | +3.2 ps at FF, +12.1 ps at SS (-6.1 ps in the flow's own timing before the swap stage) | route-top-n | +3.8 ps at FF, +24.0 ps at SS |
+| Top clock-pin slew, TT | at most 60 ps | 55.6 ps | route-top-n | 51.3 ps |
+| Top port register skew, SS | at most 45.5 ps from the mean | 14.7 ps | route-top-n | 18.3 ps |
+| Top data slew, SS | at most 320 ps | 0 pins over, worst 264 ps at u_part1/scan_in[2] (route-top-m: 1 pin, 519 ps) | route-top-n | 0 pins over, worst 319.8 ps at u_dist.table_took_q/D |
+| Flat timing across the hierarchy | slack at least 0 | setup +2.4 ps in func at SS, hold +3.2 ps at FF in both modes; shift setup +49.5 ps | route-top-n with route-part-h | **setup -22.8 ps** (the same path), hold +3.8 ps at FF; shift setup +62.0 ps |
+| Partition clock skew, latency | at most 50 ps inside a partition (plan) | 31.2 ps, 395.5 ps | route-part-h | 31.3 ps, 395.4 ps |
+| Core skew across the hierarchy | at most 100 ps | 65.0 ps at SS (682.8 ps at u_part0's u_fft.u_stage2.delay_re[1][254] to 747.8 ps at the top's res_take_q[1]) | route-top-n with route-part-h | 57.9 ps at SS, 59.6 ps at FF |
+| Partition static IR | 0.6% (its share of 2%) | 0.32% | route-part-h | 0.32% |
+| Top static IR | 1.4% (its share of 2%) | 1.15% (VDD) and 1.06% (VSS) at the bumps; with the partition's 0.32%, 1.47% and 1.38% | route-top-n | 1.15% (VDD) and 1.06% (VSS) |
+| DRC, LVS, routing | no marker beyond a stock block's | both levels: DRC, LVS and routing passing, no router violation | route-part-h, route-top-n | both levels passing, no router violation |
+| Partition utilization | 54% | 53.8% at the floorplan, 57.2% routed | route-part-h | 57.2% routed |
+| Partition channels | at most 12 um | 11.50 um to the map strips, 3.94 to 4.13 um between partitions | route-top-n | 11.50 um to the map strips |
+| SLVT share | at most 32% of cells | partition 6.7%, top 5.3%, chip 6.5% | route-top-n with route-part-h | partition 6.7%, top 5.3%, chip 6.5% |
+| Idle power | at most 15% of full load, standard cells | 13.2% at SS (9.7% at TT) | route-top-n with route-part-h | 13.4% at SS (9.9% at TT) |
+| Throughput, block | at most 64 cycles per gate | 64 (bench `workload`) | ci-c252ec6 | 64 |
+| Throughput, partition | at most 256 cycles per gate | 256 (bench `workload`) | ci-c252ec6 | 256 |
+| Partition cells | 27,000 estimated by the requirements; 46,500 in the corrected plan | 46,492 at synthesis (FFT_WIDTH 16), 49,874 placed | route-part-h | 46,492 at synthesis, 49,884 placed |
+| Top cells | 14,000 estimated by the requirements; 21,300 in the corrected plan | 20,651 at synthesis (sign-off's count), 26,159 placed | route-top-k | 20,651 at synthesis, 25,655 placed |
+| RTL line and branch coverage | 90% each | partition 99.3% and 99.3%, top 99.1% and 98.2% | ci-c252ec6 | partition 99.3% and 99.3%, top 99.1% and 98.2% |
+| Mutants caught | 85% of 30, 70% of 20 in control | partition 28 of 30 and 18 of 20 (93% and 90%), top 27 of 30 and 15 of 20 (90% and 75%) | ci-c252ec6, runs/mutants.rst | partition 28 of 30 and 18 of 20, top 27 of 30 and 15 of 20 |
+| Scan shift through every chain | all chains | 4 of 4 in the partition, 19 of 19 at the top | route-part-h, route-top-n | 4 of 4, 19 of 19 |
 
+The "Measured" column is from the databases of record built in the working
+tree, which read SIGNOFF PASS; the last column is from clean-b, the `make
+signoff` described above (partition from an empty build at e2e3929, top ECO
+stage and after at e7d43d1), in which the top is not signed off.
 Runs are listed in runs/runs.rst, the routed runs are described in
 runs/routing.rst, the partition's ECO in runs/eco_part.rst and the clean
 `make signoff` in runs/clean_signoff.rst. Figures that
@@ -129,8 +143,11 @@ the project's own checks (`make own-checks`: flat timing across the hierarchy,
 core skew, utilization and channels, SLVT share, idle power, and the
 structural proof behind the functional mode's setup exception on the scan
 inputs), and the
-withdrawn-shape check. It took 4 hours 15 minutes on eight threads, with other
-flows on the machine (clean-a).
+withdrawn-shape check. In clean-b, from an empty `build/`, the partition
+took 1 hour 24 minutes to GDS and its views, the top 67 minutes from synthesis
+to detailed routing; the second make run, from the top's ECO stage on, took
+2 hours 5 minutes (ECO 72 minutes, sign-off, scan shift and own checks the
+rest), so the whole target takes about 4 hours 30 minutes.
 
 Other targets: `make cases` (vectors from `model/gen_cases.py`), `make bench`
 (all bench runs in Verilator), `make place-part`, `make place-top`,
