@@ -38,8 +38,8 @@ commit from an empty build/**: the partition and the top up to detailed
 routing are from e2e3929, whose files for those stages are the same as
 e7d43d1's, and the rest from e7d43d1. Release 1.0 was not made.
 
-Partition (from empty, both make runs; the second sign-off gave the same
-figures)::
+Partition (built from empty in the first make run; its sign-off ran in both,
+with the same figures)::
 
    SIGNOFF PASS dpm_part: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
