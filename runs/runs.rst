@@ -717,6 +717,15 @@ plus the macros. Overflow is global routing's, DRC the sign-off deck's markers b
      - 
      - 
      - 
+   * - ci-da6bb5e
+     - both
+     - .ci/run on a clean clone of commit da6bb5e (clean-b's records) with an empty HOME (23 minutes); 9 passed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records: `first synthesis and width <part_synthesis.rst>`_, `first
 placements <placement.rst>`_, `late dwell tag <dwell_tag.rst>`_, `checks
