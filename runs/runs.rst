@@ -692,7 +692,7 @@ plus the macros. Overflow is global routing's, DRC the sign-off deck's markers b
      - 
    * - eco-grt-b2
      - dpm_top
-     - the same with every placed cell locked while the clock buffers go in: the legalizer moved 56, 107 and 108 cells, and the same GRT-0232 stop followed
+     - clean-b's routed database through the same trial copy of e2e3929's ECO stage, with every placed cell locked while the clock buffers go in: the legalizer moved 56, 107 and 108 cells, and the same GRT-0232 stop followed
      - 
      - 
      - 
@@ -701,7 +701,7 @@ plus the macros. Overflow is global routing's, DRC the sign-off deck's markers b
      - 
    * - eco-grt-b3
      - dpm_top
-     - the same with the lock and the incremental session started with ``-allow_congestion`` (commit e7d43d1): clock balance (113 buffers), clock-pin copies, repair and the legalization of 700 cells passed; stopped by the trial script before routing
+     - clean-b's routed database through the trial copy with the lock and the incremental session started with ``-allow_congestion`` (commit e7d43d1): clock balance (113 buffers), clock-pin copies, repair and the legalization of 700 cells passed; stopped by the trial script before routing
      - 
      - 
      - 

@@ -52,7 +52,8 @@ lengthened; route-top-n's repeater on that net removed it. The own checks on
 route-top-n with route-part-h pass flat timing across the hierarchy (setup
 +2.4 ps, hold +3.2 ps), core skew (65.0 ps at SS), the SLVT share, idle power,
 the scan input proof and the scan shift through all 19 chains; partition
-utilization misses at 57.2% (route-part-h), the one row in `signoff/pending`.
+utilization misses at 57.2% (route-part-h), listed in `signoff/pending` with
+clean-b's top setup, record and flat timing misses.
 Flat timing takes the port budgets' reference register from the top's own
 sign-off run, since in a flat session the mean clock arrival would take in the
 partitions' registers (runs/own_checks.rst). The last `make signoff` from a
@@ -71,7 +72,7 @@ each run below.
 After RTL freeze the routed reports and the testbench led to three more RTL
 changes: the map controller takes the wide fields of a clutter request one
 edge after the selection, with a one-hot arbiter (its setup miss of 88.2 ps
-came from this path); the distributor raises no flush wake while the map
+in route-top-i came from this path); the distributor raises no flush wake while the map
 clears, which had held every partition's root gate open through a clear; and
 a commanded clear waits for padded beats, which could otherwise overrun
 clutter updates waiting behind it and put one dwell's data into another's
