@@ -103,8 +103,12 @@ set map_top [expr {$core_margin + $stack_allowance + $map_height + $macro_row_ha
 # the strips' width alone the tables, their read multiplexers and the clock gates filled 88% of the area and
 # detailed routing did not converge there (run route-top-a). The register block's commands are left to
 # placement, since they combine the core reset with the register port's request beside the port.
+# The take copy beside the tables (u_dist.table_took_q) is not among them: its input is the take decision on
+# s_axis_tvalid, whose budget leaves about half a cycle, and seeded with the tables it stood 480 um from the
+# pins, where run clean-b missed setup by 22.8 ps on that one endpoint. Seeded with the distributor beside
+# the pins, the long wire moves to its output, which has the full cycle to reach the tables.
 set coefficients {u_dist.shadow_q* u_dist.active_q* u_dist.s1_coef_q* u_dist.s2_coef_q* u_dist.table_base_q* \
-  u_dist.table_took_q* u_dist.win_*}
+  u_dist.win_*}
 set table_right [expr {[lindex $die_size 0] - $core_margin - 1.0}]
 set placement_seeds [list \
   [dict create members {u_dist.* tready_q* swap_pending* frame_error* flush_running* flush_event* clear_start* \
