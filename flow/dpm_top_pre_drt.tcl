@@ -18,7 +18,7 @@ puts "detailed routing on M2 to M7"
 # With M7 open over the partitions, the router reached two of their M6 pins on the east edge by a via from
 # M7 just inside the pin's inner end, whose M6 landing crossed into the partition's M6 obstruction (two shorts,
 # route-top-i). A strip of M7 along each partition's east edge is kept free, so those pins are reached along
-# M6 from the channel.
+# M6 from the channel. The loop takes every block master, so the SRAM macros get the strip too.
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set strip [expr {round(1.0 * $micron)}]
@@ -30,4 +30,4 @@ foreach inst [$block getInsts] {
     [expr {[$box xMax] - $strip}] [$box yMin] [$box xMax] [$box yMax]
   incr kept
 }
-puts "M7 kept free along the east edge of $kept partitions"
+puts "M7 kept free along the east edge of $kept blocks (the four partitions and the top's SRAM macros)"
