@@ -103,23 +103,31 @@ set map_top [expr {$core_margin + $stack_allowance + $map_height + $macro_row_ha
 # the strips' width alone the tables, their read multiplexers and the clock gates filled 88% of the area and
 # detailed routing did not converge there (run route-top-a). The register block's commands are left to
 # placement, since they combine the core reset with the register port's request beside the port.
-# The take copy beside the tables (u_dist.table_took_q) is not among them: its input is the take decision on
-# s_axis_tvalid, whose budget leaves about half a cycle, and seeded with the tables it stood 480 um from the
-# pins, where run clean-b missed setup by 22.8 ps on that one endpoint. Seeded with the distributor beside
-# the pins, the long wire moves to its output, which has the full cycle to reach the tables.
+# The take copy beside the tables (u_dist.table_took_q) is anchored on its own, further below.
 set coefficients {u_dist.shadow_q* u_dist.active_q* u_dist.s1_coef_q* u_dist.s2_coef_q* u_dist.table_base_q* \
   u_dist.win_*}
 set table_right [expr {[lindex $die_size 0] - $core_margin - 1.0}]
 set placement_seeds [list \
   [dict create members {u_dist.* tready_q* swap_pending* frame_error* flush_running* flush_event* clear_start* \
-    part_rst_n_q* map_hold*} exclude $coefficients density 0.3 \
+    part_rst_n_q* map_hold*} exclude [concat $coefficients u_dist.table_took_q*] density 0.3 \
     area [list $column_left [expr {$middle - 16}] $column_right [expr {$middle + 16}]]] \
   [dict create members $coefficients exclude {} density 0.18 \
     area [list $map_left $map_top $table_right [expr {$map_top + 67}]]]]
 # The core reset synchronizer stands beside core_rst_n and the distributor, which gates s_axis_tready and
 # the wake with it. Placed by its fan-out, it went to the map strips, 280 um east. Its pin copy for
 # m_axis_tvalid stands at the east edge beside that pin.
+# The take copy beside the tables (u_dist.table_took_q) loads the take decision, which the s_axis_tvalid
+# budget reaches at the pins with about 240 ps to spare on the placement estimate, and its output sets the
+# beat index that selects the coefficients of the active table through about twelve gates. Seeded with the
+# tables, it sorted last and stood in their top row at the north-east corner, 90 um past the gates that read
+# it, and run clean-b missed setup by 22.8 ps on its input. Seeded beside the pins, its output path lost
+# 104 ps on the placement estimate (trial placement of this change), so the crossing belongs on the input. It
+# is anchored at the west end of the table area, in the row of the channel under the top partition, which
+# the input comes along, 28 um from the gates that read it.
+set take_copy_x [expr {$map_left + 1.0}]
+set take_copy_y [expr {$middle + $partition_height + $partition_channel - 0.27}]
 set placement_anchors [list \
+  u_dist.table_took_q* $take_copy_x $take_copy_y \
   u_core_rst_sync.meta_q* 4.0 $middle \
   u_core_rst_sync.sync_q* 4.0 $middle \
   {u_core_rst_sync.pin_q\\\[0\\\]*} 4.0 $middle \

@@ -203,8 +203,8 @@ module dpm_distributor (
   end
 
   // beat index beside the tables
-  // These copies take no reset, so synthesis keeps them apart from beat_base_q and beat_took_q. The beat
-  // copy is placed by the tables, the take copy by the pins. Both are zero from the second cycle of a reset.
+  // These copies take no reset, so synthesis keeps them apart from beat_base_q and beat_took_q, and they
+  // are placed by the tables. Both are zero from the second cycle of a reset.
   logic [7:0] table_base_q;
   logic       table_took_q;
   logic [7:0] table_beat;
