@@ -104,8 +104,8 @@ set map_top [expr {$core_margin + $stack_allowance + $map_height + $macro_row_ha
 # detailed routing did not converge there (run route-top-a). The register block's commands are left to
 # placement, since they combine the core reset with the register port's request beside the port.
 # The take copy beside the tables (u_dist.table_took_q) is anchored on its own, further below.
-set coefficients {u_dist.shadow_q* u_dist.active_q* u_dist.s1_coef_q* u_dist.s2_coef_q* u_dist.table_base_q* \
-  u_dist.win_*}
+set coefficients {u_dist.shadow_q* u_dist.active_q* u_dist.s1_coef_q* u_dist.s2_coef_q* u_dist.table_index* \
+  u_dist.table_zero_q* u_dist.table_last_q* u_dist.win_*}
 set table_right [expr {[lindex $die_size 0] - $core_margin - 1.0}]
 set placement_seeds [list \
   [dict create members {u_dist.* tready_q* swap_pending* frame_error* flush_running* flush_event* clear_start* \
@@ -116,16 +116,20 @@ set placement_seeds [list \
 # The core reset synchronizer stands beside core_rst_n and the distributor, which gates s_axis_tready and
 # the wake with it. Placed by its fan-out, it went to the map strips, 280 um east. Its pin copy for
 # m_axis_tvalid stands at the east edge beside that pin.
-# The take copy beside the tables (u_dist.table_took_q) loads the take decision, which the s_axis_tvalid
-# budget reaches at the pins with about 240 ps to spare on the placement estimate, and its output sets the
-# beat index that selects the coefficients of the active table through about twelve gates. Seeded with the
-# tables, it sorted last and stood in their top row at the north-east corner, 90 um past the gates that read
-# it, and run clean-b missed setup by 22.8 ps on its input. Seeded beside the pins, its output path lost
-# 104 ps on the placement estimate (trial placement of this change), so the crossing belongs on the input. It
-# is anchored at the west end of the table area, in the row of the channel under the top partition, which
-# the input comes along, 28 um from the gates that read it.
-set take_copy_x [expr {$map_left + 1.0}]
-set take_copy_y [expr {$middle + $partition_height + $partition_channel - 0.27}]
+# The take copy beside the tables (u_dist.table_took_q) loads the take decision, and its output chooses the
+# table index and the beat-0 test that are kept ready for both outcomes of the take; the beat-0 test enables
+# the clock gates of the active table, which stand early on the tree. The two paths share one 300 um crossing
+# from the pins to the tables. On the global-route estimates of trial runs:
+#   - seeded with the tables, where it sorted last into their north-east row, the input path read +13 ps
+#     and run clean-b missed setup there by 22.8 ps after routing;
+#   - anchored at the west end of the table area, the input path read -6 ps (before the table indices were
+#     kept ready);
+#   - seeded beside the pins, with the table indices kept ready, the input path read +78 ps and the clock
+#     gate enable +1.7 ps.
+# It is anchored in the middle channel of the stack, 15% of the way across, where the input path spends about
+# 40 ps of its margin and the clock gate enable gains it.
+set take_copy_x [expr {$core_margin + $distributor_width + 0.15 * $partition_width}]
+set take_copy_y $middle
 set placement_anchors [list \
   u_dist.table_took_q* $take_copy_x $take_copy_y \
   u_core_rst_sync.meta_q* 4.0 $middle \

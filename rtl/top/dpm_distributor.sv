@@ -203,20 +203,32 @@ module dpm_distributor (
   end
 
   // beat index beside the tables
-  // These copies take no reset, so synthesis keeps them apart from beat_base_q and beat_took_q, and they
-  // are placed by the tables. Both are zero from the second cycle of a reset.
-  logic [7:0] table_base_q;
+  // These copies take no reset, so synthesis keeps them apart from beat_base_q, beat_took_q and the
+  // distributor's own beat tests, and all but the take copy are placed by the tables. Each outcome of the
+  // take is kept ready, the table index of this beat and of the next one and whether either is beat 0, so
+  // that the take copy only chooses between them. All are settled from the second cycle of a reset.
+  logic [7:0] beat_plus_one;
+  logic [3:0] table_index_q;
+  logic [3:0] table_index_next_q;
+  logic       table_zero_q;
+  logic       table_last_q;
   logic       table_took_q;
-  logic [7:0] table_beat;
+  logic [3:0] table_index;
   logic       table_swap_due;
 
+  assign beat_plus_one = beat + 8'd1;
+
   always_ff @(posedge clk) begin
-    table_base_q <= beat;
-    table_took_q <= take;
+    table_index_q      <= beat[5:2];
+    table_index_next_q <= beat_plus_one[5:2];
+    table_zero_q       <= beat == 8'd0;
+    table_last_q       <= beat == 8'd255;
+    table_took_q       <= take;
   end
 
-  assign table_beat     = table_base_q + 8'(table_took_q);
-  assign table_swap_due = (table_beat == 8'd0) & (swap_pending_q | swap_cmd);
+  // the beat index of this cycle is table_index_q plus the take of the last one, as beat is
+  assign table_index    = table_took_q ? table_index_next_q : table_index_q;
+  assign table_swap_due = (table_took_q ? table_last_q : table_zero_q) & (swap_pending_q | swap_cmd);
 
   // The copy repeats in every cycle at beat 0 while a swap is due. The last copy is the one at the
   // group start, as the swap rule asks, and nothing reads the active table before it.
@@ -272,7 +284,7 @@ module dpm_distributor (
   // reach the tables.
   always_ff @(posedge clk) begin
     for (int g = 0; g < 4; g++) begin
-      s1_coef_q[g] <= active_q[{g[1:0], table_beat[5:2]}];
+      s1_coef_q[g] <= active_q[{g[1:0], table_index}];
     end
     // beat 0 with a swap reads the table it is about to copy
     if (table_swap_due) begin
