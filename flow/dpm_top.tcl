@@ -136,6 +136,11 @@ set placement_anchors [list \
   u_core_rst_sync.sync_q* 4.0 $middle \
   {u_core_rst_sync.pin_q\\\[0\\\]*} 4.0 $middle \
   {u_core_rst_sync.pin_q\\\[1\\\]*} [expr {[lindex $die_size 0] - $core_margin - 3.0}] $middle]
+# The early wake of each partition joins the map controller's wake with the distributor's flush and pad
+# terms, and placed by the map side's inputs its gate stood at the map controller. The path from the map
+# clear through the flush terms to hold_q then crossed the die three times and read -18 ps at global
+# routing (trial of commit 1927c35). The gates stand in the distributor column beside the wake flops.
+set placement_driver_anchors [list u_dist.early_wake* 6.0 [expr {$middle - 12}]]
 # The scan bypass multiplexer behind the synchronizer stays with it. Placed by its fan-out, it went 300 um
 # east, and every reset of the distributor's control went there and back (run cts-top-b).
 set placement_followers {u_core_rst_sync.sync_q* 2}

@@ -194,6 +194,29 @@ foreach {pattern x y} $placement_anchors {
   }
 }
 
+# anchored drivers
+# A gate that synthesis names freely is found by the net it drives.
+if {[info exists placement_driver_anchors]} {
+  foreach {pattern x y} $placement_driver_anchors {
+    set matched 0
+    foreach net [$block getNets] {
+      if {![string match $pattern [$net getName]]} continue
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        $inst setLocation [expr {round($x * $micron)}] [expr {round($y * $micron)}]
+        $inst setPlacementStatus FIRM
+        lappend seeds $inst
+        incr matched
+      }
+    }
+    if {!$matched} {
+      error "driver anchor pattern $pattern matches no driven net"
+    }
+    puts "$matched drivers of $pattern anchored"
+  }
+}
+
 # followers
 # The logic cells that an anchored cell drives, through nets of at most four loads and up to the given depth,
 # are held at its location too, and so are the logic cells that drive those through such nets.
