@@ -1297,7 +1297,8 @@ Runs
    * - ``map``
      - repeated range cells, map reads against updates, commanded clears
        against queued and arriving updates and against the padded beats of a
-       one-beat group
+       one-beat group, and a map read that holds back partition 3's mask pass
+       until it still reads two edges after the next dwell's request
    * - ``reset_core``
      - core resets in traffic, around register transfers and between the
        beats of a record

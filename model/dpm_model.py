@@ -180,6 +180,8 @@ class DwellBlock:
         self.coef_known = True
         self.first_write = None
         self.mask_ready = None
+        self.request = None
+        self.last_read = None
 
 
 class Partition:
@@ -260,6 +262,7 @@ class Partition:
             block = self.cm_queue.popleft()
             self.cm_current = block
             self.cm_req_edge = edge
+            block.request = edge
             self.model.cm_pending_data[self.number] = block
 
         # result register
@@ -283,6 +286,7 @@ class Partition:
             block = self.mask_block
             block.reads += 1
             if block.reads == arith.POINTS:
+                block.last_read = edge
                 self.held_sums = (block, edge + timing.READ_TO_SUM + timing.RESULT_LOAD)
                 self.mask_block = None
 

@@ -611,6 +611,34 @@ def build_map(sc):
         for index, cell in enumerate((base, base + 3, base + 4, base + 7)):
             sc.read(MAP + cell, idle if index == 0 else 0)
             sc.read(MAP_HI)
+
+    # a map read among the four updates of the first group holds back partition 3's mask pass, so that it still
+    # reads bin 63 two edges after the second group raises cm_req. the groups move by up to 5 cycles to find a
+    # register cycle there, and the notch is off so that bin 63 counts
+    sc.write(NOTCH, 0)
+    preview, probe = sc.preview(30000)
+    resume = core_cycle_at(probe.regs[-1].completed) + 10 - preview.accepted[-1]
+    dwells = [signals.random_weather(sc.rng) for _ in range(3)] + [signals.tone_dwell(63)]
+    sc.group([360, 361, 362, 363], dwells, gap=resume)
+    sc.group([364, 365, 366, 367])
+    note = 'map read ahead of an update whose mask pass meets the next request'
+    for delay in range(6):
+        sc.stimulus.beats[-512].gap = resume + delay
+        preview, probe = sc.preview(30000)
+        end = preview.accepted[-1]
+        arrive = [edge for edge, kind, source, _ in preview.map_log if kind == 'arrive' and source == 3 and edge > end]
+        try:
+            aim_access(sc, lambda cycle: sc.read(MAP + 363, cycle, note=note), list(range(arrive[0] - 4, arrive[0])),
+                       max(reg_cycle_at(end - 150), probe.regs[-1].completed + 2), 30000)
+        except RuntimeError:
+            continue
+        trial, _ = sc.preview(30000)
+        passes = [block for block in trial.partitions[3].blocks if block.request is not None and block.request > end]
+        if [block.cell for block in passes] == [363, 367] and passes[0].last_read >= passes[1].request + 2:
+            break
+        sc.stimulus.regs.pop()
+    else:
+        raise RuntimeError('map: no map read keeps the mask pass of partition 3 reading after the next request')
     return 30000
 
 

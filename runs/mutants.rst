@@ -222,6 +222,74 @@ closest later position 56 is written 105 cycles after it (the flush at the
 end of ``workload``). A commanded clear does not help, as it also stops the
 sample stream and the flushes that would push the later dwell out.
 
+Top draw after the take copy change
+===================================
+
+Commit 1927c35 changed the distributor's beat index beside the tables, which
+moved the numbering of every later mutant, so the top's draw changed. It was
+run with the same command as above on that RTL, once before and twice after
+the change to ``map`` below::
+
+   PASS  mutants      2 of 2 items passed, 421 s
+   all 90 % (at least 85), 27 of 30 caught (1 others proved equivalent)
+   control 75 % (at least 70), 15 of 20 caught (1 others proved equivalent)
+
+   PASS  mutants      2 of 2 items passed, 657 s   (after the change to map)
+   all 90 % (at least 85), 27 of 30 caught (1 others proved equivalent)
+   control 75 % (at least 70), 15 of 20 caught (0 others proved equivalent)
+
+The survivors 17, 23, 94, 99, 101 and 102 of the new draw are the top's 17,
+23, 96, 102, 104 and 105 above, at moved numbers. In the first run mutant 97
+(the flush terms of ``u_part0.u_dwell.busy``, 99 above) was proved equivalent
+and mutant 110 was drawn in its place. In the runs after the change 97 was
+kept as a survivor, so 110 was not drawn, and the tool has not itself counted
+110 as caught. The bench run with the tool's own mutated netlist and
+``+signoff_mutant=110`` fails ``map`` with the two lines below.
+
+Top 110. ``u_part3.u_mask_sum.parity_q`` loads ``dwell_parity`` in every
+cycle except the pass start. ``dwell_parity`` changes at the edge at which the
+next dwell raises ``cm_req``, so the mutant reads the other buffer half from
+the second edge after that request. After the last group of a burst the flush
+writes the last dwell's bins every second cycle, and the dwell before it is
+read in the cycles between. In all twelve runs partition 3 issues that pass's
+last read one edge after the next request (edges 9,898 and 9,899 in
+``workload``), one edge before the mutant takes effect. ``map`` now ends with
+two more groups (cells 360 to 367), after NOTCH is written 0, and partition
+3's dwell in the first group is a full-scale tone in bin 63. A MAP read of
+cell 363 is issued with partition 0's request (edge 24,598), which delays
+partition 3's update by two cycles, so its read of bin 63 falls at edge
+24,746, two edges after the request at 24,744. The generator moves the groups
+by up to five cycles to find such a register cycle, and stops if the pass ends
+earlier. With the mutant on, ``map`` fails, because the power and
+correlation of cell 363 take bin 63 of cell 367::
+
+   ERROR m_axis beat 158 (record 79) mismatch: expected tdata 004f1d95000c016b tlast 0 at cycle 24977, got tdata 004f1bff000c016b tlast 0 at cycle 24977
+   ERROR m_axis beat 159 (record 79) mismatch: expected tdata 0000000000000000 tlast 1 at cycle 24978, got tdata 0000000000010000 tlast 1 at cycle 24978
+   BENCH FAIL: 2 errors in test map
+
+``map`` grows from 24,296 to 25,518 cycles. Its first 24,296 cycles, and the
+other eleven runs, are byte for byte the same.
+
+Top 9. The partition 0 term of ``head[3]`` in the map controller reads
+``blocked_q[2][0]`` instead of ``blocked_q[3][0]``. ``head[3]`` differs in two
+cases only: partition 3's request is pending behind an older request of
+partition 0 with neither partition 1 nor 2 pending ahead of it, or partition
+3's request is the oldest while partitions 0 and 2 wait behind it and
+partition 0's request is no younger than partition 2's. The write passes of
+one group end in the order of beats 248 to 251, or all in one cycle behind a
+flush, so whenever partition 0's request is older than partition 3's, the
+requests of partitions 1 and 2 are pending between them. Partition 3's request
+could be the oldest only ahead of the next group's requests, which need
+further beats or a flush, and while a clear runs or an update waits behind it
+``s_axis_tready`` stays low and no flush starts, so partition 3 is served
+first. A monitor in a scratch copy of the RTL counted no cycle with a
+different ``head[3]`` over the 8,164 cycles of the twelve runs with two or more
+requests pending. A unit bench of ``dpm_map_ctrl`` alone, with requests raised
+in the order 1, 3, then 0 and 2 together (an order the distributor cannot
+produce), serves nothing after partition 1's request with the mutant. This
+argument rests on the dealing order and the twelve runs, and it is not
+proved.
+
 Not checked
 ===========
 
