@@ -466,3 +466,13 @@ Status after clean-b
   global route (GRT-0232), fixed in commit e7d43d1. Nothing is signed off from
   a clean checkout.
 - K1, K4 (as a structure), K7 and K8 stay open.
+
+Status after take-f
+-------------------
+
+- The clean-b setup miss on the take copy is fixed at its cause (commits
+  1927c35 and 421b00f, runs/take_copy.rst). The trial take-f, the top of the
+  current flow on clean-b's partition, meets setup (+6.9 ps) and hold
+  (+4.0 ps) and passes flat timing. No clean rebuild of the current commit has
+  run, so nothing is signed off from a clean checkout.
+- K1, K4 (as a structure), K7 and K8 stay open.

@@ -726,6 +726,87 @@ plus the macros. Overflow is global routing's, DRC the sign-off deck's markers b
      - 
      - 
      - 
+   * - take-a
+     - dpm_top
+     - commit e69f5f4 (take register seeded beside the pins) on clean-b's partition views, placement only: input path +236 ps, output path -104 ps on the placement estimate; stopped (runs/take_copy.rst)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - take-b
+     - dpm_top
+     - commit b97df91 (take register anchored at the west end of the table area), synthesis to global routing: take register input -6.0 ps, output +1.4 ps on the global-route estimate, worst -10.0 ps (runs/take_copy.rst)
+     - -10.0
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - take-c
+     - dpm_top
+     - the table indices kept ready, take register 40% across the stack, synthesis to global routing: input -15.2 ps with two hold buffers on the s_axis_tvalid trunk, worst -18.2 ps (runs/take_copy.rst)
+     - -18.2
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - take-d
+     - dpm_top
+     - the table indices kept ready, take register seeded beside the pins, synthesis to global routing: input +78.5 ps, clock gate enable +1.7 ps, worst -0.5 ps (runs/take_copy.rst)
+     - -0.5
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - take-e
+     - dpm_top
+     - commit 1927c35 (indices kept ready, take register 15% across), synthesis to global routing: input +66.3 ps, output +61.5 ps; u_dist.hold_q[0] -18.0 ps, its early-wake gate at the map controller (runs/take_copy.rst)
+     - -18.0
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - take-f
+     - dpm_top
+     - commit 421b00f (early-wake gates anchored), synthesis to global routing: every endpoint meets (input +64.1 ps, output +56.8 ps, hold_q[0] +122.8 ps); detailed routing 0 violations, ECO 68 minutes (setup -6.45 to +4.51 ps, hold -20.53 to -4.25 ps), swap 2 swaps to +6.92 / +4.01 ps; top sign-off at 5d1120a: 26 pass, fail only on the two stale pending rows, the cell area record (3,952 against 3,861.6 um2) and the older partition verdict; setup +6.9 ps, hold +4.0 ps; own checks pass but partition utilization; scan shift 19 chains pass (runs/take_copy.rst)
+     - 0.0
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ci-421b00f
+     - both
+     - .ci/run on a clean clone of commit 421b00f with an empty HOME (25 minutes); 9 passed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ci-5d1120a
+     - both
+     - .ci/run on a clean clone of commit 5d1120a (extended ``map`` run) with an empty HOME (20 minutes); 9 passed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - clean-c1 to c3
+     - both
+     - make signoff from an empty build/ in fresh clones of commits b69232b, b97df91 and 1927c35, each stopped during the partition's stages once a trial of the next commit had shown the previous one short; no result
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records: `first synthesis and width <part_synthesis.rst>`_, `first
 placements <placement.rst>`_, `late dwell tag <dwell_tag.rst>`_, `checks
@@ -734,11 +815,11 @@ seen to fail <check_faults.rst>`_, `mutant survivors <mutants.rst>`_,
 placement checks <top_floorplan.rst>`_, `clock trees, routing and GDS
 <routing.rst>`_, `clock trees across levels <clock_tree.rst>`_, `own checks <own_checks.rst>`_, `ECO on the routed
 partition <eco_part.rst>`_, `make signoff from a clean checkout
-<clean_signoff.rst>`_.
+<clean_signoff.rst>`_, `take copy and early wake at the top <take_copy.rst>`_.
 
 ``signoff.csv`` is written by ``signoff run signoff/NAME.toml --record``: the
 partition's rows by route-part-h (``--only size,placement,slack,clocks,power,routing,ir,electrical --record``), the top's by route-top-m (``--only
-size,placement,slack,power,routing,exceptions,clocks,ir,electrical --record``; the other rows are clean-a's). The pictures are drawn by ``scripts/layout_picture.py``
+size,placement,slack,power,routing,exceptions,clocks,ir,electrical --record``; the other rows are clean-a's), except the top's cell area, setup and hold slack, which take-f renewed (``--only placement,slack,record --record``) after the RTL change of commit 1927c35. The pictures are drawn by ``scripts/layout_picture.py``
 from the final DEF, with the command of ``make pictures-routed``: the
 partition of route-part-h and the top of route-top-n (drawn 600 pixels wide);
-``clean_b_dpm_part_routed.png`` and ``clean_b_dpm_top_routed.png`` are clean-b's, drawn the same way.
+``clean_b_dpm_part_routed.png`` and ``clean_b_dpm_top_routed.png`` are clean-b's and ``take_f_dpm_top_routed.png`` is take-f's, drawn the same way.

@@ -19,16 +19,16 @@ dpm_top,bench_cycles_per_gate,64
 dpm_top,bench_idle_end_ns,9307.7
 dpm_top,bench_idle_start_ns,9075
 dpm_top,bench_partition_cycles_per_gate,256
-dpm_top,cell_area_um2,3861.57
+dpm_top,cell_area_um2,3951.97
 dpm_top,core_area_um2,83841.6
 dpm_top,die_area_um2,86421.6
 dpm_top,excepted_endpoints,1173
 dpm_top,exceptions,17
-dpm_top,hold_slack_ns,0.003717
+dpm_top,hold_slack_ns,0.004038
 dpm_top,max_delays_ns,0.909
 dpm_top,period_ns,0.909
 dpm_top,power_mw,85.8245
-dpm_top,setup_slack_ns,0.008119
+dpm_top,setup_slack_ns,0.006921
 dpm_top,synth_cells,20651
 dpm_top,timed_endpoints,20431
 dpm_top,wire_length_um,328517

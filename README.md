@@ -28,8 +28,17 @@ There the partition reads SIGNOFF PASS (28 checks) and the top SIGNOFF FAIL:
 27 checks pass, and setup misses by 22.8 ps on one endpoint,
 `s_axis_tvalid` to `u_dist.table_took_q`, a register placed at the
 north-east corner, some 480 um of wire from its port on the west edge
-(route-top-n's thinnest path, +2.4 ps there). That miss is open and listed in
-`signoff/pending`. route-part-h (stage inputs of commit
+(route-top-n's thinnest path, +2.4 ps there). Commits 1927c35 and 421b00f fix that
+path at its cause, with the window tables keeping the index ready for both
+outcomes of the take and two placement anchors (runs/take_copy.rst). In the
+trial take-f, the top of the current flow built from synthesis on clean-b's
+partition and signed off at commit 5d1120a, setup reads +6.9 ps and hold
++4.0 ps, every other timing, layout and electrical check passes, and flat
+timing passes at +6.9 ps; it is not a clean rebuild, and its sign-off reads
+SIGNOFF FAIL only on the pending rows that nothing failed under (now removed),
+the renewed cell area (now recorded) and a partition verdict older than the RTL
+change. A `make signoff` of the current commit from an empty build has not
+run yet. route-part-h (stage inputs of commit
 fd49dd5) passes 29 checks (runs/clock_tree.rst). Its tree is balanced after
 the tree builder has run, by measured chains of buffers, which brought the
 clock pins from 116 ps (route-part-e) to 31 ps (route-part-h) apart; the plan
@@ -69,15 +78,20 @@ built), with partitions of 265.14 by 54.81 um (see the specification,
 section Floorplan), and the flow holds both. runs/runs.rst names the flow of
 each run below.
 
-After RTL freeze the routed reports and the testbench led to three more RTL
+After RTL freeze the routed reports and the testbench led to four more RTL
 changes: the map controller takes the wide fields of a clutter request one
 edge after the selection, with a one-hot arbiter (its setup miss of 88.2 ps
 in route-top-i came from this path); the distributor raises no flush wake while the map
 clears, which had held every partition's root gate open through a clear; and
 a commanded clear waits for padded beats, which could otherwise overrun
 clutter updates waiting behind it and put one dwell's data into another's
-records. No latency or record timing changed. The netlist of route-top-j to
-route-top-n holds all three: its synthesis read the distributor as committed in 6d9e2b7.
+records; and the window tables keep the coefficient index and the beat-0 test
+ready for both outcomes of the take (commit 1927c35), since the path from
+`s_axis_tvalid` through the take copy to the tables missed setup by 22.8 ps
+in clean-b (runs/take_copy.rst). No latency or record timing changed. The
+netlist of route-top-j to route-top-n holds the first three: its synthesis
+read the distributor as committed in 6d9e2b7. The fourth is in no routed
+database of record yet.
 
 ## Targets and results
 
