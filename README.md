@@ -61,8 +61,7 @@ lengthened; route-top-n's repeater on that net removed it. The own checks on
 route-top-n with route-part-h pass flat timing across the hierarchy (setup
 +2.4 ps, hold +3.2 ps), core skew (65.0 ps at SS), the SLVT share, idle power,
 the scan input proof and the scan shift through all 19 chains; partition
-utilization misses at 57.2% (route-part-h), listed in `signoff/pending` with
-clean-b's top setup, record and flat timing misses.
+utilization misses at 57.2% (route-part-h), listed in `signoff/pending`.
 Flat timing takes the port budgets' reference register from the top's own
 sign-off run, since in a flat session the mean clock arrival would take in the
 partitions' registers (runs/own_checks.rst). The last `make signoff` from a
