@@ -746,7 +746,7 @@ plus the macros. Overflow is global routing's, DRC the sign-off deck's markers b
      - 
    * - take-c
      - dpm_top
-     - the table indices kept ready, take register 40% across the stack, synthesis to global routing: input -15.2 ps with two hold buffers on the s_axis_tvalid trunk, worst -18.2 ps (runs/take_copy.rst)
+     - uncommitted work-tree state on commit b97df91 (the table indices kept ready, take register 40% across the stack), synthesis to global routing: input -15.2 ps with two hold buffers on the s_axis_tvalid trunk, worst -18.2 ps (runs/take_copy.rst)
      - -18.2
      - 
      - 
@@ -755,7 +755,7 @@ plus the macros. Overflow is global routing's, DRC the sign-off deck's markers b
      - 
    * - take-d
      - dpm_top
-     - the table indices kept ready, take register seeded beside the pins, synthesis to global routing: input +78.5 ps, clock gate enable +1.7 ps, worst -0.5 ps (runs/take_copy.rst)
+     - uncommitted work-tree state on commit b97df91 (the table indices kept ready, take register seeded beside the pins), synthesis to global routing: input +78.5 ps, clock gate enable +1.7 ps, worst -0.5 ps (runs/take_copy.rst)
      - -0.5
      - 
      - 
@@ -792,6 +792,15 @@ plus the macros. Overflow is global routing's, DRC the sign-off deck's markers b
    * - ci-5d1120a
      - both
      - .ci/run on a clean clone of commit 5d1120a (extended ``map`` run) with an empty HOME (20 minutes); 9 passed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ci-716d3dd
+     - both
+     - .ci/run on a clean clone of commit 716d3dd (take-f's records) with an empty HOME (27 minutes); 9 passed
      - 
      - 
      - 

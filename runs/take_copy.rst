@@ -78,12 +78,12 @@ take register, the output path is the worst one starting there.
      - +1.4
      - -10.0
    * - take-c
-     - indices kept ready, register 40% across the stack
+     - indices kept ready, register 40% across the stack (not committed)
      - -15.2
      - +0.4
      - -18.2
    * - take-d
-     - indices kept ready, register beside the pins
+     - indices kept ready, register beside the pins (not committed)
      - +78.5
      - +1.7
      - -0.5

@@ -18,7 +18,8 @@ FIFO.
 ![routed top (route-top-n), M4 to M7](runs/dpm_top_routed.png)
 
 Both levels read SIGNOFF PASS from the sign-off command, on databases built
-in the working tree (route-part-h and route-top-n below). **Nothing is signed
+in the working tree (route-part-h and route-top-n below) from the RTL before
+commit 1927c35. **Nothing is signed
 off from a clean checkout, and release 1.0 has not been made.** The clean
 rebuild clean-b (runs/clean_signoff.rst) started from an empty `build/` at
 commit e2e3929; its top ECO stage stopped on the incremental global route
@@ -119,7 +120,7 @@ database of record yet.
 | Partition cells | 27,000 estimated by the requirements; 46,500 in the corrected plan | 46,492 at synthesis (FFT_WIDTH 16), 49,874 placed | route-part-h | 46,492 at synthesis, 49,884 placed |
 | Top cells | 14,000 estimated by the requirements; 21,300 in the corrected plan | 20,651 at synthesis (sign-off's count), 26,159 placed | route-top-k | 20,651 at synthesis, 25,655 placed |
 | RTL line and branch coverage | 90% each | partition 99.3% and 99.3%, top 99.1% and 98.2% | ci-c252ec6 | partition 99.3% and 99.3%, top 99.1% and 98.2% |
-| Mutants caught | 85% of 30, 70% of 20 in control | partition 28 of 30 and 18 of 20 (93% and 90%), top 27 of 30 and 15 of 20 (90% and 75%) | ci-c252ec6, runs/mutants.rst | partition 28 of 30 and 18 of 20, top 27 of 30 and 15 of 20 |
+| Mutants caught | 85% of 30, 70% of 20 in control | partition 28 of 30 and 18 of 20 (93% and 90%), top 27 of 30 and 15 of 20 (90% and 75%; the same counts on the draw of the RTL after commit 1927c35 in ci-716d3dd) | ci-c252ec6, ci-716d3dd, runs/mutants.rst | partition 28 of 30 and 18 of 20, top 27 of 30 and 15 of 20 |
 | Scan shift through every chain | all chains | 4 of 4 in the partition, 19 of 19 at the top | route-part-h, route-top-n | 4 of 4, 19 of 19 |
 
 The "Measured" column is from the databases of record built in the working
