@@ -93,6 +93,19 @@ proc path_cells {path_end} {
   return $cells
 }
 
+# slack of an endpoint by name: a register or macro pin, or a top-level port such as scan_out[3], which
+# get_pins does not find (rel1's top stopped here with STA-2200 on a hold endpoint at scan_out[3])
+proc end_slack {name side} {
+  set object [get_pins -quiet $name]
+  if {$object eq ""} {
+    set object [get_ports -quiet $name]
+  }
+  if {$object eq ""} {
+    error "endpoint $name is neither a pin nor a port"
+  }
+  return [get_property $object slack_$side]
+}
+
 # endpoints below a margin, each with its worst path's data path cells, as names: the timer's path objects
 # do not outlive a swap
 proc targets {side margin} {
@@ -153,17 +166,17 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   foreach target [targets min $hold_margin] {
     lassign $target end_name cells
     foreach inst_name $cells {
-      set slack [get_property [get_pins $end_name] slack_min]
+      set slack [end_slack $end_name min]
       if {$slack >= $hold_margin} break
       set hold_bound [expr {min($slack, [worst min])}]
       set slew_count [llength [slew_violators]]
       while {[try_swap $inst_name slower {
-          [get_property [get_pins $end_name] slack_min] > $slack
+          [end_slack $end_name min] > $slack
           && [worst min] >= $hold_bound - 0.01
           && [worst max] >= $setup_bound
           && [llength [slew_violators]] <= $slew_count}]} {
         incr changed
-        set slack [get_property [get_pins $end_name] slack_min]
+        set slack [end_slack $end_name min]
         if {$slack >= $hold_margin} break
       }
     }
@@ -198,16 +211,16 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   foreach target [targets max $setup_floor] {
     lassign $target end_name cells
     foreach inst_name $cells {
-      set slack [get_property [get_pins $end_name] slack_max]
+      set slack [end_slack $end_name max]
       if {$slack >= $setup_floor} break
       set hold_bound [expr {min([worst min], $hold_margin)}]
       set slew_count [llength [slew_violators]]
       while {[try_swap $inst_name faster {
-          [get_property [get_pins $end_name] slack_max] > $slack
+          [end_slack $end_name max] > $slack
           && [worst min] >= $hold_bound - 0.01
           && [llength [slew_violators]] <= $slew_count}]} {
         incr changed
-        set slack [get_property [get_pins $end_name] slack_max]
+        set slack [end_slack $end_name max]
         if {$slack >= $setup_floor} break
       }
     }
