@@ -396,12 +396,19 @@ proc eco_round {round} {
   # the legalizer move all 25,030 placed cells. Locked, only the new buffers move (56 to 108 cells in a
   # run on clean-b's routed database); the legalization of the round places them again below.
   set locked [lock_placed]
+  # The clock-pin copies go in ahead of the balance, so that the balance pads each copy's leaf net to the
+  # tree's latest leaf like every other leaf. A copy drives only its group's pins over a short net, so it is
+  # much faster than the loaded tree buffer that it copies: put in after the balance, as up to commit
+  # 6bd8ee1, the copy of clkbuf_leaf_5_core_clk_regs for u_dist.table_took_q in rel1 brought that port
+  # register's clock 67 ps ahead of the mean of the port registers at sign-off (limit 45.5 ps). The copies'
+  # new nets are not extracted yet, so the balance reads the copy's input without the wire that routing
+  # will add to it, and pads it by at most that wire's delay too much.
+  set clock_buffers [repair_clock_pins]
   set balance_buffers 0
   if {$round == 1} {
     set ::top_balance_count 0
     set balance_buffers [balance_clock]
   }
-  set clock_buffers [repair_clock_pins]
   unlock $locked
 
   # slew, capacitance and fanout
