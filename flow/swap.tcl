@@ -228,6 +228,78 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   puts "swap round $round: $changed swaps"
   if {$changed == 0} break
 }
+
+# hold, last: balance buffers on the launch clock's path
+# Where a hold endpoint stays below the margin once its data path cells are at their slowest flavour, a
+# balance buffer of the clock tree that lies on the launch clock's path alone goes to a slower flavour,
+# which delays only the registers below it. Each swap is kept only if the endpoint gains, the design's worst
+# hold does not fall, and its worst setup and the clock-pin slews do not get worse. In rel3 the scan link
+# from u_moment.sum_hh_q[32] (an R flop through an R hold buffer) to u_dist.s2_coef_q[12]/SI stayed at
+# -0.64 ps at FF after the data path swaps; one balance buffer above the launch register's leaf, L to R,
+# gave +1.54 ps with the worst setup unchanged.
+proc launch_balance_cells {path_end} {
+  set pins [[$path_end path] pins]
+  set first -1
+  for {set index 0} {$index < [llength $pins]} {incr index} {
+    set pin [lindex $pins $index]
+    if {[$pin is_top_level_port]} continue
+    if {[get_property $pin is_clock]} {
+      set first $index
+      break
+    }
+  }
+  set cells {}
+  if {$first < 0} {
+    return $cells
+  }
+  foreach pin [lrange $pins [expr {$first + 1}] end] {
+    if {[$pin is_top_level_port]} continue
+    set name [get_full_name [$pin instance]]
+    if {[string match *clock_balance_* $name] && [lsearch -exact $cells $name] < 0} {
+      lappend cells $name
+    }
+  }
+  return $cells
+}
+proc clock_slew_worst {} {
+  set worst 0.0
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew] && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+set clock_swaps 0
+set clock_targets {}
+foreach path_end [sta::find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
+    -slack_max $hold_margin] {
+  lappend clock_targets [list [get_full_name [[$path_end path] pin]] [launch_balance_cells $path_end]]
+}
+foreach target $clock_targets {
+  lassign $target end_name cells
+  foreach inst_name $cells {
+    set slack [end_slack $end_name min]
+    if {$slack >= $hold_margin} break
+    set hold_bound [expr {min($slack, [worst min])}]
+    set setup_now [expr {min([worst max], $setup_floor)}]
+    set clock_slew [clock_slew_worst]
+    set slew_count [llength [slew_violators]]
+    while {[try_swap $inst_name slower {
+        [end_slack $end_name min] > $slack
+        && [worst min] >= $hold_bound - 0.01
+        && [worst max] >= $setup_now - 0.01
+        && [clock_slew_worst] <= $clock_slew
+        && [llength [slew_violators]] <= $slew_count}]} {
+      incr clock_swaps
+      set slack [end_slack $end_name min]
+      if {$slack >= $hold_margin} break
+    }
+  }
+}
+puts "launch clock balance buffers: $clock_swaps swaps to a slower flavour"
+
 set after [summary after]
 
 # Every swap keeps the footprint, so nothing needs to be placed or routed again.
@@ -252,7 +324,7 @@ puts $summary [format "%-22s %14s %14s" figure before after]
 foreach {key label} {setup "setup (ps)" hold "hold (ps)" tns "TNS (ps)" slew_pins "slew pins over" slew_worst "worst slew slack"} {
   puts $summary [format "%-22s %14s %14s" $label [dict get $before $key] [dict get $after $key]]
 }
-puts $summary "[llength $swaps] swaps: [dict get $by_reason slower] to a slower flavour, [dict get $by_reason faster] to a faster one,\
+puts $summary "[llength $swaps] swaps: [dict get $by_reason slower] to a slower flavour ($clock_swaps of them balance buffers on a launch clock's path), [dict get $by_reason faster] to a faster one,\
   [expr {([clock seconds] - $started) / 60}] minutes"
 foreach swap $swaps {
   puts $summary [format "  %-48s %-24s -> %s" {*}[lrange $swap 0 2]]
