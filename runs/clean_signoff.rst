@@ -2,6 +2,111 @@
 make signoff from a clean checkout
 =====================================
 
+rel3 and rel3s
+--------------
+
+``make signoff`` started at 14:51 in a fresh clone of commit ac0c500 with an
+empty ``build/`` (run rel3), on the pinned thread counts, with at most one
+other job on the machine. The partition reached GDS and its views 1 hour
+34 minutes later, and its sign-off read SIGNOFF PASS with 29 checks passing.
+Setup +14.2 ps at SS (``u_products.word_low[37]`` to
+``u_write_pass.power_q[31]``), hold +9.1 ps at FF (``u_mask_sum.noise_q[18]``
+to ``res_noise[18]``), port register skew 13.3 ps at SS (16.1 ps at FF),
+clock-pin slew 47.9 ps at TT, clock skew 33.3 ps at 395.8 ps of latency, worst
+data slew 281 ps, IR 0.31% (VDD) and 0.32% (VSS), 49,902 cells of
+7,354.1 um2, 57.2% utilization, 17.3 mW, 181,817 um of wire. Its ECO stage
+took setup from +2.40 to +14.15 ps and hold from -13.43 to +2.50 ps in the
+flow's own timing. ``signoff run signoff/dpm_part.toml --release`` on that
+database (four jobs, 22 minutes; rel3-part-release) passed as well, with
+``"release": true`` in its report.
+
+The top followed: synthesis at 16:28, placement at 16:32, the tree at 16:36
+and detailed routing at 18:05 with 0 router violations. Its ECO stage put in
+six clock-pin copies and then 139 balance buffers at 124 tree cells, and took
+the flow's extracted timing from setup -7.57 ps and hold -20.50 ps to setup
+-13.32 ps (TNS -95.94 ps) and hold -10.23 ps, in 76 minutes, with 25,138 to
+25,549 cells. The swap stage made 65 swaps and ended at setup +7.72 ps and
+hold -0.64 ps, on the scan link ``u_moment.sum_hh_q[32]`` to
+``u_dist.s2_coef_q[12]/SI`` through the hold buffer ``hold4659``: no swap on
+that data path gained more. The top's sign-off then read SIGNOFF FAIL: 29 checks passed and ``slack``
+failed, with hold at FF -0.641 ps in both ``func`` and ``shift``, on that one
+endpoint. Setup +7.7 ps (``u_dist.table_took_q`` to
+``u_dist.s1_coef_q[0][12]``); clocks pass, with the port register
+``u_dist.table_took_q`` 39.3 ps late (690.4 ps against a mean of 651.1 ps,
+limit 45.5 ps); clock-pin slew 48.4 ps at TT, clock skew 63.0 ps, IR 1.15%
+(VDD) and 1.06% (VSS), worst data slew 269 ps, 25,542 cells of
+3,899.8 um2, 86.0 mW and 328,016 um of wire; record, levels, DRC, LVS,
+equivalence and gate-level simulation pass. The make target went on to the
+scan shift and own checks; the machine was replaced before their lines were
+read, and their results are lost. No ``--release`` run was made of this top.
+
+The miss is the swap stage's: it swapped only cells on the failing data
+path, and there none gained enough. Commit 816d890 adds a last step: where a
+hold endpoint stays below its margin, a balance buffer (``*clock_balance_*``)
+that lies on the launch register's clock path alone goes to a slower
+flavour of its footprint, and the swap is kept only if the endpoint gains and
+worst hold, worst setup, clock-pin slew and the count of slew misses do not
+get worse. On rel3's ECO database (swap-clock-trial) it made 67 swaps, two of
+them balance buffers from LVT to RVT, and ended at setup +7.72 ps and hold
++3.01 ps. The step has been seen to act on this one path only.
+
+rel3s is a clone of commit 816d890 on a copy of rel3's build folder without
+the top's swap and final stages and its sign-off: only the swap stage, the
+final stage and what follows them were built again. Its sign-off had passed
+every check up to DRC, slack among them, when the machine was replaced; the
+verdict, the scan shift, the own checks and a ``--release`` run begun on it
+were lost with the build folder. ``make handoff`` had completed on it
+(9 minutes, 18 files). rel3s is not a clean run and nothing in the project's
+figures rests on it.
+
+rel3's build folder and reports were lost with the machine, so this section
+quotes the figures that were read off its reports during the run; no
+excerpt of the reports could be kept.
+
+
+rel1, rel1b and eco-copy-first
+------------------------------
+
+``make signoff`` in a fresh clone of commit c49bdbc with an empty ``build/``
+(run rel1, 09:31 to 13:52). The partition read SIGNOFF PASS with 29 checks
+passing: setup +13.9 ps, hold +8.8 ps, port register skew 15.8 ps, clock skew
+32.2 ps at 395.9 ps of latency, 49,887 cells, 57.2% utilization. A partition
+``--release`` run on it, at commit 6bd8ee1, read SIGNOFF PASS as well
+(rel1-part-release). The top's ECO stage took the flow's timing from setup
+-28.92 ps and hold -25.19 ps to -9.43 ps and -8.04 ps with 118 balance buffers
+and 2 clock buffers (67 minutes); the swap stage then stopped with STA-2200,
+since its hold endpoint ``scan_out[3]`` is a top-level port that it looked up
+as a pin. Commit 6bd8ee1 reads a port endpoint through ``get_ports``.
+
+rel1b took rel1's build from the swap stage on at 6bd8ee1: 20 swaps, setup
++3.99 ps and hold +1.93 ps. The top's sign-off read SIGNOFF FAIL with 29
+checks passing; ``clocks`` failed on port register skew, 67.2 ps at SS at
+``u_dist.table_took_q`` (572.9 ps against a mean of 640.1 ps). Setup +5.7 ps,
+hold +1.9 ps, clock-pin slew 45.7 ps, IR 1.15%, 26,380 cells of 3,955.7 um2,
+85.8 mW. Own checks: flat timing passed (+3.9 ps setup, +1.9 ps hold), core
+skew failed at 104.2 ps on the same register, idle power 13.1% at SS (9.6% at
+TT), SLVT share 6.7%, 5.3% and 6.5%, scan shift passed on 4 and 19 chains,
+scan input proof and withdrawn-shape check passed (67 minutes from the swap
+stage).
+
+The cause: the ECO stage put a single-pin copy of the clock pin at
+``u_dist.table_took_q`` after the clock balance, so nothing padded it to the
+tree's latest leaf, and it clocked 67 ps early. Commit ac0c500 puts the
+copies in first. Its ECO on rel1's routed database (eco-copy-first) put 126
+buffers at 121 tree cells in 85 minutes with 0 router violations, and the
+register's clock came to 691.6 ps against a mean of 682.5 ps for the top's
+registers (610.7 ps against 677.3 ps before); its swap stage made 16 swaps and
+ended at setup +5.31 ps and hold +2.61 ps.
+
+rel2, a ``make signoff`` of 6bd8ee1 from an empty build, was stopped during
+the partition's detailed routing once eco-copy-first had shown the fix of
+ac0c500; it has no result. ``.ci/run`` on a clean clone of ac0c500 with an
+empty HOME passed (9 passed, 27 minutes; ci-ac0c500).
+
+Like rel3's, these build folders were lost with the machine; the figures are
+those read off the reports during the runs.
+
+
 clean-b
 -------
 

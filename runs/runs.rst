@@ -816,6 +816,114 @@ plus the macros. Overflow is global routing's, DRC the sign-off deck's markers b
      - 
      - 
      - 
+   * - rel1
+     - dpm_part
+     - make signoff from an empty build/ in a fresh clone of commit c49bdbc; SIGNOFF PASS, 29 checks
+     - +13.9
+     - 0
+     - +8.8
+     - 
+     - 0
+     - 
+   * - rel1
+     - dpm_top
+     - the same make; ECO stage from -28.92/-25.19 ps to -9.43/-8.04 ps (118 balance buffers), then the swap stage stopped with STA-2200 on the port endpoint scan_out[3]
+     - -9.43 (flow)
+     - 
+     - -8.04 (flow)
+     - 
+     - 
+     - 
+   * - rel1-part-release
+     - dpm_part
+     - signoff run --release on rel1's partition at commit 6bd8ee1; SIGNOFF PASS
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - rel1b
+     - dpm_top
+     - rel1's build from the swap stage on at commit 6bd8ee1 (20 swaps); SIGNOFF FAIL, 29 passed, clocks failed: port register skew 67.2 ps at u_dist.table_took_q
+     - +5.7
+     - 0
+     - +1.9
+     - 
+     - 0
+     - 3,955.7
+   * - rel2
+     - both
+     - make signoff from an empty build/ of commit 6bd8ee1, stopped during the partition's detailed routing once eco-copy-first had shown the fix of ac0c500; no result
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - eco-copy-first
+     - dpm_top
+     - the ECO stage of commit ac0c500 on rel1's routed database (126 balance buffers, 0 router violations, 85 minutes), then its swap stage (16 swaps); the flow's figures
+     - +5.31 (flow)
+     - 
+     - +2.61 (flow)
+     - 
+     - 
+     - 
+   * - ci-ac0c500
+     - both
+     - .ci/run on a clean clone of commit ac0c500 with an empty HOME (27 minutes); 9 passed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - rel3
+     - dpm_part
+     - make signoff from an empty build/ in a fresh clone of commit ac0c500; SIGNOFF PASS, 29 checks (1 hour 34 minutes to GDS and views)
+     - +14.2
+     - 0
+     - +9.1
+     - 
+     - 0
+     - 7,354.1
+   * - rel3-part-release
+     - dpm_part
+     - signoff run --release on rel3's partition; SIGNOFF PASS, release true (22 minutes)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - rel3
+     - dpm_top
+     - the same make; ECO (6 clock-pin copies, 139 balance buffers, 76 minutes), swap (65 swaps); SIGNOFF FAIL, 29 passed, slack failed: hold -0.641 ps at FF on u_dist.s2_coef_q[12]/SI; scan shift and own checks lost with the machine
+     - +7.7
+     - 0
+     - -0.6
+     - 
+     - 0
+     - 3,899.8
+   * - swap-clock-trial
+     - dpm_top
+     - the swap stage of commit 816d890 on rel3's ECO database (67 swaps, two of them balance buffers); the flow's figures
+     - +7.72 (flow)
+     - 
+     - +3.01 (flow)
+     - 
+     - 
+     - 
+   * - rel3s
+     - dpm_top
+     - rel3's build from the swap stage on at commit 816d890; sign-off had passed every check up to DRC when the machine was replaced; verdict lost
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records: `first synthesis and width <part_synthesis.rst>`_, `first
 placements <placement.rst>`_, `late dwell tag <dwell_tag.rst>`_, `checks
