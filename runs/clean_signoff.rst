@@ -2,6 +2,74 @@
 make signoff from a clean checkout
 =====================================
 
+rel4
+----
+
+``make signoff JOBS=6`` started at 20:22 in a fresh clone of commit 816d890
+with an empty ``build/``, on the pinned thread counts, on a machine with 15
+cores at 2.0 GHz. ``.ci/run`` ran beside it for its first 30 minutes
+(ci-816d890). The partition took 2 hours 43 minutes to GDS and its views
+(detailed routing 54 minutes at eight threads, 5.85 CPU hours; the ECO stage
+71 minutes, nearly all of it routing every net again), against 1 hour
+34 minutes in rel3 on the machine before. The partition's sign-off read::
+
+   SIGNOFF PASS dpm_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+and ``signoff run signoff/dpm_part.toml --release -j 3 --out
+build/signoff/rel_part`` on the same database (38 minutes, beside the top's
+routing; rel4-part-release) read the same verdict, with ``"release": true``
+in its report. The partition's figures, from its report::
+
+   pass setup/func/SS | 0.01285 ns (at least 0), u_products.word_low[32]$_SDFF_PN1_/QN to u_write_pass.power_q[31]$_DFF_P_/D
+   pass hold/func/FF | 0.008314 ns (at least 0), u_fft.data_re[64]$_DFF_P_/QN to u_fft.u_twiddle1.input_re_q[0]$_DFF_P_/D
+   pass port_skew/func/SS/core_clk | 0.014614 ns (at most 0.04545), cfg_noise_thr_q[6]$_DFF_P_/CLK at 0.4113, mean 0.3967; 0 of 511 port registers over
+   pass port_skew/func/FF/core_clk | 0.016021 ns (at most 0.04545), wake_delay_q$_DFF_P_/CLK at 0.2325, mean 0.2485; 0 of 511 port registers over
+   pass slew/func/TT | 47.542 ps (at most 60), u_fft.u_twiddle1.re_carry_q[33]$_DFF_P_/CLK; 0 of 7968 pins over
+   pass slew/func/SS | 0 pins over; worst _78241_/SE 0.2864 ns (at most 0.32)
+   pass drop/VDD | 0.30986 % (at most 0.6), 2.17 mV at u_spec_hi.u_macro (256.22, 43.2)
+   pass drop/VSS | 0.31643 % (at most 0.6), 2.21 mV at u_spec_hi.u_macro (256.22, 42.816)
+   pass cells | 44504 cells (at most 81000), buffers and ties aside; 54000 planned
+   pass total | 17.29 mW on the run test=workload, mode func, corner TT
+
+Clock skew 31.9 ps at 396.7 ps of latency (SS), 49,880 placed cells of
+7,352.5 um2, 57.2% utilization, 181,762 um of wire, DRC 0 markers beyond a
+stock block's, LVS, equivalence, gate-level simulation and record passing.
+The ECO stage's own figures::
+
+   figure                   before          after
+   setup (ps)                 2.45          12.85
+   hold (ps)                -14.42           1.61
+   clock slew (ps)           140.9           64.9
+   pins over                    25              1
+   cells                     49699          49882
+   4 clock buffers, 0 router violations, 71 minutes
+
+The top followed on the partition's views: synthesis at 23:05 (20,684
+cells), placement at 23:12, the tree at 23:19, global routing at 23:26
+(6 minutes 51 seconds). Its detailed routing was in its third optimization
+pass at 01:12 (2,134 violations after the second), and at the rate of this
+machine its ECO stage, swap stage, sign-off and own checks would have ended
+after the working session had to stop. **The run was stopped there: the top
+of rel4 has no result, and nothing is signed off at the top from a clean
+checkout.** The partition's routed picture is ``rel4_dpm_part_routed.png`` in
+this folder (M4 to M7, 600 pixels wide).
+
+The run time is now the obstacle. On this machine a whole ``make signoff``
+would take some seven hours, most of it detailed routing and the two ECO
+stages, each of which routes every net again. A trial on rel4's routed
+partition (eco-changed-nets-trial, a copy of the ECO stage outside the
+repository) kept the wires of every net whose pins, cells and places were
+unchanged (49,593 nets) and took the wires off the 399 that the ECO had
+changed. Detailed routing then read 0 violations at 20% of its first pass (the
+router's 0th optimization iteration), 1,056,294 at its end, printed ``Error2: bp.y() >= ep.y()`` on many segments
+and ``checkConnectivity break, net cfg_clutter_gain[6]``, and stopped with a
+segmentation fault after 60 minutes at three threads. Kept wires are
+therefore still routed again over themselves in a new session, as the ECO
+stage's comment says, and the stage keeps routing every net. Not tried: the
+ECO in the same session as the first detailed route, or its edits kept
+within the guides of the first global route.
+
+
 rel3 and rel3s
 --------------
 

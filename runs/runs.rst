@@ -933,6 +933,42 @@ plus the macros. Overflow is global routing's, DRC the sign-off deck's markers b
      - 
      - 
      - 
+   * - rel4
+     - dpm_part
+     - make signoff JOBS=6 from an empty build/ in a fresh clone of commit 816d890; SIGNOFF PASS, 29 checks (2 hours 43 minutes to GDS and views on this machine)
+     - +12.9
+     - 0
+     - +8.3
+     - 
+     - 0
+     - 7,352.5
+   * - rel4-part-release
+     - dpm_part
+     - signoff run --release on rel4's partition (-j 3, 38 minutes); SIGNOFF PASS, release true
+     - +12.9
+     - 0
+     - +8.3
+     - 
+     - 0
+     - 7,352.5
+   * - rel4
+     - dpm_top
+     - the same make; synthesis 20,684 cells, detailed routing in its third pass (2,134 violations after the second) when the run was stopped for the end of the working session; no result
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - eco-changed-nets-trial
+     - dpm_part
+     - a copy of the ECO stage on rel4's routed partition that keeps the wires of the 49,593 unchanged nets and routes the 399 changed ones: 1,056,294 violations at the end of the router's first pass, then a segmentation fault (60 minutes, 3 threads); not adopted
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records: `first synthesis and width <part_synthesis.rst>`_, `first
 placements <placement.rst>`_, `late dwell tag <dwell_tag.rst>`_, `checks
@@ -948,4 +984,4 @@ partition's rows by route-part-h (``--only size,placement,slack,clocks,power,rou
 size,placement,slack,power,routing,exceptions,clocks,ir,electrical --record``; the other rows are clean-a's), except the top's cell area, setup and hold slack, which take-f renewed (``--only placement,slack,record --record``) after the RTL change of commit 1927c35. The pictures are drawn by ``scripts/layout_picture.py``
 from the final DEF, with the command of ``make pictures-routed``: the
 partition of route-part-h and the top of route-top-n (drawn 600 pixels wide);
-``clean_b_dpm_part_routed.png`` and ``clean_b_dpm_top_routed.png`` are clean-b's and ``take_f_dpm_top_routed.png`` is take-f's, drawn the same way.
+``rel4_dpm_part_routed.png`` is rel4's partition, ``clean_b_dpm_part_routed.png`` and ``clean_b_dpm_top_routed.png`` are clean-b's and ``take_f_dpm_top_routed.png`` is take-f's, drawn the same way.
