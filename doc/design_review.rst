@@ -476,3 +476,26 @@ Status after take-f
   (+4.0 ps) and passes flat timing. No clean rebuild of the current commit has
   run, so nothing is signed off from a clean checkout.
 - K1, K4 (as a structure), K7 and K8 stay open.
+
+Status after rel3
+-----------------
+
+- rel3, the ``make signoff`` of commit ac0c500 from a clean checkout
+  (runs/clean_signoff.rst), reads SIGNOFF PASS on the partition, also with
+  ``--release``, and SIGNOFF FAIL on the top on one hold endpoint (-0.64 ps
+  at FF on the scan link into ``u_dist.s2_coef_q[12]/SI``). The clock-pin
+  copies that the top's ECO stage puts in ahead of the balance (commit
+  ac0c500) brought ``u_dist.table_took_q`` from 67.2 ps early (rel1b) to
+  39.3 ps late against the 45.5 ps window. The swap stage's clock step of
+  commit 816d890 takes rel3's hold miss to +3.01 ps on the same database.
+- K1, K4 (as a structure), K7 and K8 stay open.
+
+Status after rel4
+-----------------
+
+- rel4, the ``make signoff`` of commit 816d890 from a clean checkout, reads
+  SIGNOFF PASS on the partition, also with ``--release`` (clock skew 31.9 ps
+  at 396.7 ps of latency, port register skew 14.6 ps at SS). Its top was
+  stopped in detailed routing and has no result, so nothing is signed off at
+  the top from a clean checkout.
+- K1, K4 (as a structure), K7 and K8 stay open.

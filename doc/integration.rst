@@ -9,8 +9,11 @@ are delivered as layout, abstract and netlist, and the partition views are
 those that the top was built on. Ports, formats and registers are given in the
 Irbis-DPM interface document, and the memories in the Irbis-DPM memory map.
 
-The block is not signed off. Figures below that were measured name the run
-that produced them (see the run log). Figures that involve the SRAMs rest on
+The partition is signed off from a clean checkout (rel4, commit 816d890);
+the top is not: its last clean run, rel3, missed hold by 0.64 ps on one
+endpoint, and rel4's top was stopped before sign-off. Figures below that
+were measured name the run that produced them (see the run log); those of
+rel1b and rel3 were read during the runs, whose reports were lost. Figures that involve the SRAMs rest on
 their typical-only timing views and on assumed macro power, so they are
 estimates.
 
@@ -55,18 +58,18 @@ stand below, with the counts of the runs that the views come from.
    * - ``dpm_part``, each
      - 27,000
      - 46,500 (``FFT_WIDTH`` 16)
-     - 46,492 (route-part-e)
-     - 50,509 (route-part-e)
+     - 46,492 (rel4)
+     - 49,880 (rel4)
    * - ``dpm_top`` logic
      - 14,000
      - 21,300
-     - 21,248 (route-top-i)
-     - 25,749 (route-top-i)
+     - 20,684 (rel4, the flow's count)
+     - 25,542 (rel3)
    * - Block
      - 122,000
      - 207,300
-     - 207,216
-     - 227,785
+     - 206,652
+     - 225,062
 
 Clocks
 ======
@@ -84,8 +87,8 @@ Clocks
      - 909 ps (1.1 GHz)
      - 10 ns
      - west edge, M4, mid-height
-     - 615.1 ps (route-top-i), and 430.1 ps after the ``dpm_part`` pin
-       (route-part-e)
+     - 651.1 ps (rel3), and 396.7 ps after the ``dpm_part`` pin
+       (rel4)
    * - ``reg_clk``
      - 5 ns (200 MHz)
      - 10 ns
@@ -106,10 +109,12 @@ Each partition has one root gate at its ``core_clk`` pin, and the top gates
 its moment unit, formatter and FIFO together from one gate.
 
 The ``core_clk`` skew across the hierarchy is specified at 100 ps, measured
-flat over every register of the top and the four partitions. The routed block
-reaches 161.7 ps at SS, with latencies from 570.1 to 731.7 ps after the pin
-(route-top-i with route-part-e). Inside a partition the skew is 116 ps
-(route-part-e), against the 50 ps planned for it.
+flat over every register of the top and the four partitions. The last
+measurement, on rel1b, read 104.2 ps at ``u_dist.table_took_q``, whose
+clock-pin copy the top's ECO stage then put in after the balance; commit
+ac0c500 puts it in first, and core skew has not been measured on a database
+built since. Inside a partition the skew is 31.9 ps at 396.7 ps of latency
+(rel4), against the 50 ps planned for it.
 
 Resets
 ======
@@ -184,19 +189,19 @@ between them.
      - Run
    * - ``dpm_part``
      - 0.6% (3.8 mV)
-     - 0.41% (2.87 mV)
-     - route-part-e
+     - 0.32% (2.21 mV) on ``VSS``, 0.31% (2.17 mV) on ``VDD``
+     - rel4
    * - ``dpm_top``
      - 1.4% (8.8 mV)
-     - 2.55% (17.9 mV) on ``VDD``, 2.13% (14.9 mV) on ``VSS``
-     - route-top-i
+     - 1.15% on ``VDD``, 1.06% on ``VSS``
+     - rel3
 
-The top misses its share, and the two drops add to as much as 2.96% on
+Both levels meet their shares, and the two drops add to at most 1.47% on
 ``VDD`` against the 2% limit. The analysis assumes 1.0 mW for each spectra
 macro, 0.6 mW for each ``fakeram7_2048x39`` and 0.8 mW for the FIFO macro,
-and takes each partition at the power of its own run (18.5 mW,
-route-part-e). The sign-off power of the block is 90.6 mW at SS
-(route-top-i), an estimate.
+and takes each partition at the power of its own run (17.3 mW on the
+workload at TT, rel4). The sign-off power of the block is 86.0 mW on the
+workload at TT (rel3), an estimate.
 
 Port timing
 ===========
@@ -277,9 +282,9 @@ registered on the partition's side, and ``smp_wake`` and the ``cfg_`` inputs
 land on the ungated clock.
 
 The port registers must clock within 45.5 ps of their mean arrival. In the
-routed views 13 of the top's 180 port registers lie outside that window, the
-worst 79.6 ps early (``smp_wake[3]``, route-top-i), and 2 of the partition's
-511, the worst 55.0 ps late (``enable_q``, route-part-e).
+routed views all of them lie inside it: at the top the worst is
+``u_dist.table_took_q``, 39.3 ps late (rel3), and in the partition
+``cfg_noise_thr_q[6]``, 14.6 ps late at SS (rel4).
 
 Pins
 ====
@@ -392,7 +397,7 @@ is 1. Capture (``scan_mode`` 1, ``scan_en`` 0) is not a timed mode.
 No chain mixes the two clocks. An inverting chain returns the complement of
 what was shifted in. The partition on its own has ``scan_in[3:0]`` and
 ``scan_out[3:0]`` with the four chains above. The scan shift simulation
-passes through all 19 chains of route-top-i and the four of route-part-e.
+passes through all 19 chains of route-top-i and the four of route-part-e, and again on rel1b.
 
 Start-up sequence
 =================
@@ -428,7 +433,7 @@ the last sample the partitions have no work left and their root clock gates
 close. Only the moment unit and the FIFO keep running, until the last records
 have been sent. Over cycles 256 to 512 after the last valid sample the
 standard-cell power must be at most 15% of the sustained workload's. It is
-12.9% at SS, 10.7 of 83.0 mW (route-top-i with route-part-e).
+13.1% at SS and 9.6% at TT (rel1b).
 
 If the stream pauses inside a group, no flush takes place. The partial dwells
 wait in the partitions with their clocks gated, and the records of the group

@@ -48,8 +48,8 @@ The top followed on the partition's views: synthesis at 23:05 (20,684
 cells), placement at 23:12, the tree at 23:19, global routing at 23:26
 (6 minutes 51 seconds). Its detailed routing was in its third optimization
 pass at 01:12 (2,134 violations after the second), and at the rate of this
-machine its ECO stage, swap stage, sign-off and own checks would have ended
-after the working session had to stop. **The run was stopped there: the top
+machine its ECO stage, swap stage, sign-off and own checks would have taken
+some three hours more, which the run could not be given. **The run was stopped in detailed routing: the top
 of rel4 has no result, and nothing is signed off at the top from a clean
 checkout.** The partition's routed picture is ``rel4_dpm_part_routed.png`` in
 this folder (M4 to M7, 600 pixels wide).

@@ -13,124 +13,95 @@ queues the records. The block is built on ASAP7 for a 909 ps core clock with
 `fakeram7_2048x39` for the clutter map and one `fakeram_256x64` for the output
 FIFO.
 
-![routed partition (route-part-h), M4 to M6](runs/dpm_part_routed.png)
+<img src="runs/rel4_dpm_part_routed.png" width="360" alt="routed partition of rel4, M4 to M7">
 
-![routed top (route-top-n), M4 to M7](runs/dpm_top_routed.png)
+Routed partition of rel4, M4 to M7. The top's latest routed picture is that of
+clean-b (runs/clean_b_dpm_top_routed.png), from the RTL before commit 1927c35.
 
-Both levels read SIGNOFF PASS from the sign-off command, on databases built
-in the working tree (route-part-h and route-top-n below) from the RTL before
-commit 1927c35. **Nothing is signed
-off from a clean checkout, and release 1.0 has not been made.** The clean
-rebuild clean-b (runs/clean_signoff.rst) started from an empty `build/` at
-commit e2e3929; its top ECO stage stopped on the incremental global route
-(GRT-0232), which commit e7d43d1 fixes, and `make signoff` then went on in the
-same clone at e7d43d1, rebuilding only the stages whose inputs had changed.
-There the partition reads SIGNOFF PASS (28 checks) and the top SIGNOFF FAIL:
-27 checks pass, and setup misses by 22.8 ps on one endpoint,
-`s_axis_tvalid` to `u_dist.table_took_q`, a register placed at the
-north-east corner, some 480 um of wire from its port on the west edge
-(route-top-n's thinnest path, +2.4 ps there). Commits 1927c35 and 421b00f fix that
-path at its cause, with the window tables keeping the index ready for both
-outcomes of the take and two placement anchors (runs/take_copy.rst). In the
-trial take-f, the top of the current flow built from synthesis on clean-b's
-partition and signed off at commit 5d1120a, setup reads +6.9 ps and hold
-+4.0 ps, every other timing, layout and electrical check passes, and flat
-timing passes at +6.9 ps; it is not a clean rebuild, and its sign-off reads
-SIGNOFF FAIL only on the pending rows that nothing failed under (now removed),
-the renewed cell area (now recorded) and a partition verdict older than the RTL
-change. A `make signoff` of the current commit from an empty build has not
-run yet. route-part-h (stage inputs of commit
-fd49dd5) passes 29 checks (runs/clock_tree.rst). Its tree is balanced after
-the tree builder has run, by measured chains of buffers, which brought the
-clock pins from 116 ps (route-part-e) to 31 ps (route-part-h) apart; the plan
-asks for a tree that meets its share by design, and that one has not been
-built.
+## Status
 
-The top's database of record is route-top-n (stage inputs of commit 23b7a61,
-on route-part-h's views): route-top-m's routed database (commit 9aacc47,
-built from placement by `make final-top`) taken again through the ECO stage,
-which now also puts a repeater on any net longer than 250 um, and the swap
-stage. The ECO balances the clock once more on extracted parasitics, repairs
-and routes every net again; the swap stage repairs what that route moved by
-swaps between threshold-voltage flavours of one footprint. Its whole sign-off
-run reads SIGNOFF PASS with 30 checks passing, DRC, LVS, equivalence,
-gate-level simulation, slack in both modes at every corner (setup +2.4 ps,
-hold +3.2 ps), clocks, electrical, IR, routing, power and record among them
-(build/signoff/top_n). route-top-m itself missed on one data pin,
-`clear_cmd/D` at 519 ps, at the end of a 339 um net that its ECO's route had
-lengthened; route-top-n's repeater on that net removed it. The own checks on
-route-top-n with route-part-h pass flat timing across the hierarchy (setup
-+2.4 ps, hold +3.2 ps), core skew (65.0 ps at SS), the SLVT share, idle power,
-the scan input proof and the scan shift through all 19 chains; partition
-utilization misses at 57.2% (route-part-h), listed in `signoff/pending`.
-Flat timing takes the port budgets' reference register from the top's own
-sign-off run, since in a flat session the mean clock arrival would take in the
-partitions' registers (runs/own_checks.rst). The last `make signoff` from a
-clean checkout is clean-b, described above (runs/clean_signoff.rst).
+**The block is not signed off, and release 1.0 has not been made.** The
+partition is signed off from a clean checkout; the top is not.
 
-RTL freeze: commit 0217378. After it, the flush assertion in the dwell control
-was armed only after a reset (commit b2f0ea5), because the top's gate-level
-runs start the partitions from random states; the logic is the same, and the
-synthesized mapping moved by 23 um2 (route-part-c against the frozen netlist,
-runs/routing.rst). The outline is 360.045 by 240.03 um (3:2,
-86,422 um2; earlier records gave 360.855 by 240.57 um, which the flow never
-built), with partitions of 265.14 by 54.81 um (see the specification,
-section Floorplan), and the flow holds both. runs/runs.rst names the flow of
-each run below.
-
-After RTL freeze the routed reports and the testbench led to four more RTL
-changes: the map controller takes the wide fields of a clutter request one
-edge after the selection, with a one-hot arbiter (its setup miss of 88.2 ps
-in route-top-i came from this path); the distributor raises no flush wake while the map
-clears, which had held every partition's root gate open through a clear; and
-a commanded clear waits for padded beats, which could otherwise overrun
-clutter updates waiting behind it and put one dwell's data into another's
-records; and the window tables keep the coefficient index and the beat-0 test
-ready for both outcomes of the take (commit 1927c35), since the path from
-`s_axis_tvalid` through the take copy to the tables missed setup by 22.8 ps
-in clean-b (runs/take_copy.rst). No latency or record timing changed. The
-netlist of route-top-j to route-top-n holds the first three: its synthesis
-read the distributor as committed in 6d9e2b7. The fourth is in no routed
-database of record yet.
+- Partition: SIGNOFF PASS (29 checks) and SIGNOFF PASS with `--release` in
+  rel4, the `make signoff` of commit 816d890 from an empty `build/`
+  (runs/clean_signoff.rst). The same held in rel3 (commit ac0c500) and rel1
+  (commit c49bdbc).
+- Top: no clean run of commit 816d890 has reached sign-off. rel4's top was
+  stopped in detailed routing, because on the present machine the whole
+  `make signoff` takes about seven hours (the partition alone 2 hours
+  43 minutes), and the run could not be given that time. The last clean top,
+  rel3 (commit ac0c500), read SIGNOFF FAIL with 29 checks passing: hold at FF
+  missed by 0.64 ps on one scan link. Commit 816d890 adds a clock step to the
+  swap stage, which on rel3's database took that endpoint to +3.01 ps with
+  setup unchanged at +7.72 ps (swap-clock-trial, the flow's own timing); a
+  sign-off of that database (rel3s) had passed every check up to DRC when the
+  machine was replaced, and its verdict was lost.
+- The hand-off target `make handoff` ran on rel3s (18 files); it has not run
+  on rel4, whose top is missing.
+- CI: `.ci/run` passed on a clean clone of 816d890 with an empty HOME
+  (ci-816d890, 9 passed, 30 minutes). The commits after 816d890 change only
+  records and docs.
 
 ## Targets and results
 
-| Item | Target | Measured | Run | Clean rebuild (clean-b) |
-|---|---|---|---|---|
-| Partition setup, SS | slack at least 0 | +16.7 ps | route-part-h | +17.8 ps |
-| Partition hold, FF | slack at least 0 | +7.9 ps | route-part-h | +7.4 ps |
-| Partition port register skew, SS | at most 45.5 ps from the mean | 16.8 ps | route-part-h | 15.0 ps |
-| Top setup, SS | slack at least 0 | +2.4 ps | route-top-n | **-22.8 ps** (one endpoint, s_axis_tvalid to u_dist.table_took_q) |
-| Top hold, SS and FF | slack at least 0 | +3.2 ps at FF, +12.1 ps at SS (-6.1 ps in the flow's own timing before the swap stage) | route-top-n | +3.8 ps at FF, +24.0 ps at SS |
-| Top clock-pin slew, TT | at most 60 ps | 55.6 ps | route-top-n | 51.3 ps |
-| Top port register skew, SS | at most 45.5 ps from the mean | 14.7 ps | route-top-n | 18.3 ps |
-| Top data slew, SS | at most 320 ps | 0 pins over, worst 264 ps at u_part1/scan_in[2] (route-top-m: 1 pin, 519 ps) | route-top-n | 0 pins over, worst 319.8 ps at u_dist.table_took_q/D |
-| Flat timing across the hierarchy | slack at least 0 | setup +2.4 ps in func at SS, hold +3.2 ps at FF in both modes; shift setup +49.5 ps | route-top-n with route-part-h | **setup -22.8 ps** (the same path), hold +3.8 ps at FF; shift setup +62.0 ps |
-| Partition clock skew, latency | at most 50 ps inside a partition (plan) | 31.2 ps, 395.5 ps | route-part-h | 31.3 ps, 395.4 ps |
-| Core skew across the hierarchy | at most 100 ps | 65.0 ps at SS (682.8 ps at u_part0's u_fft.u_stage2.delay_re[1][254] to 747.8 ps at the top's res_take_q[1]) | route-top-n with route-part-h | 57.9 ps at SS, 59.6 ps at FF |
-| Partition static IR | 0.6% (its share of 2%) | 0.32% | route-part-h | 0.32% |
-| Top static IR | 1.4% (its share of 2%) | 1.15% (VDD) and 1.06% (VSS) at the bumps; with the partition's 0.32%, 1.47% and 1.38% | route-top-n | 1.15% (VDD) and 1.06% (VSS) |
-| DRC, LVS, routing | no marker beyond a stock block's | both levels: DRC, LVS and routing passing, no router violation | route-part-h, route-top-n | both levels passing, no router violation |
-| Partition utilization | 54% | 53.8% at the floorplan, 57.2% routed | route-part-h | 57.2% routed |
-| Partition channels | at most 12 um | 11.50 um to the map strips, 3.94 to 4.13 um between partitions | route-top-n | 11.50 um to the map strips |
-| SLVT share | at most 32% of cells | partition 6.7%, top 5.3%, chip 6.5% | route-top-n with route-part-h | partition 6.7%, top 5.3%, chip 6.5% |
-| Idle power | at most 15% of full load, standard cells | 13.2% at SS (9.7% at TT) | route-top-n with route-part-h | 13.4% at SS (9.9% at TT) |
-| Throughput, block | at most 64 cycles per gate | 64 (bench `workload`) | ci-c252ec6 | 64 |
-| Throughput, partition | at most 256 cycles per gate | 256 (bench `workload`) | ci-c252ec6 | 256 |
-| Partition cells | 27,000 estimated by the requirements; 46,500 in the corrected plan | 46,492 at synthesis (FFT_WIDTH 16), 49,874 placed | route-part-h | 46,492 at synthesis, 49,884 placed |
-| Top cells | 14,000 estimated by the requirements; 21,300 in the corrected plan | 20,651 at synthesis (sign-off's count), 26,159 placed | route-top-k | 20,651 at synthesis, 25,655 placed |
-| RTL line and branch coverage | 90% each | partition 99.3% and 99.3%, top 99.1% and 98.2% | ci-c252ec6 | partition 99.3% and 99.3%, top 99.1% and 98.2% |
-| Mutants caught | 85% of 30, 70% of 20 in control | partition 28 of 30 and 18 of 20 (93% and 90%), top 27 of 30 and 15 of 20 (90% and 75%; the same counts on the draw of the RTL after commit 1927c35 in ci-716d3dd) | ci-c252ec6, ci-716d3dd, runs/mutants.rst | partition 28 of 30 and 18 of 20, top 27 of 30 and 15 of 20 |
-| Scan shift through every chain | all chains | 4 of 4 in the partition, 19 of 19 at the top | route-part-h, route-top-n | 4 of 4, 19 of 19 |
+Each figure names its run. Partition figures are rel4's (commit 816d890,
+clean). Top figures are rel3's (commit ac0c500, clean; its reports were lost
+with the machine, so these are the figures read during the run) or, where
+rel3's own checks were lost, rel1b's (rel1's clean build of commit c49bdbc,
+taken from the swap stage on at commit 6bd8ee1). Figures that involve the SRAMs rest on their typical-only timing views
+and are estimates.
 
-The "Measured" column is from the databases of record built in the working
-tree, which read SIGNOFF PASS; the last column is from clean-b, the `make
-signoff` described above (partition from an empty build at e2e3929, top ECO
-stage and after at e7d43d1), in which the top is not signed off.
-Runs are listed in runs/runs.rst, the routed runs are described in
-runs/routing.rst, the partition's ECO in runs/eco_part.rst and the clean
-`make signoff` in runs/clean_signoff.rst. Figures that
-involve the SRAMs rest on their typical-only timing views and are estimates.
+| Item | Target | Measured | Run |
+|---|---|---|---|
+| Partition setup, SS | slack at least 0 | +12.9 ps (`u_products.word_low[32]` to `u_write_pass.power_q[31]`) | rel4 |
+| Partition hold, FF | slack at least 0 | +8.3 ps | rel4 |
+| Partition port register skew | at most 45.5 ps from the mean | 14.6 ps at SS, 16.0 ps at FF | rel4 |
+| Partition clock-pin slew, TT | at most 60 ps | 47.5 ps | rel4 |
+| Partition clock skew, latency | at most 50 ps inside a partition (plan) | 31.9 ps at 396.7 ps, SS | rel4 |
+| Partition static IR | 0.6% (its share of 2%) | 0.31% (VDD), 0.32% (VSS) | rel4 |
+| Partition DRC, LVS, routing | no marker beyond a stock block's | passing, 0 router violations | rel4 |
+| Partition utilization | 54% within 2 points | **57.2% routed** (pending) | rel4 |
+| Partition cells | 27,000 estimated by the requirements; 46,500 in the corrected plan | 46,492 at synthesis (FFT_WIDTH 16), 49,880 placed | rel4 |
+| Top setup, SS | slack at least 0 | +7.7 ps (`u_dist.table_took_q` to `u_dist.s1_coef_q[0][12]`) | rel3 |
+| Top hold, FF | slack at least 0 | **-0.64 ps** on one endpoint (`u_dist.s2_coef_q[12]/SI`); +3.01 ps in the flow's timing after the swap step of 816d890 | rel3; swap-clock-trial |
+| Top port register skew, SS | at most 45.5 ps from the mean | 39.3 ps (`u_dist.table_took_q`, late) | rel3 |
+| Top clock-pin slew, TT | at most 60 ps | 48.4 ps | rel3 |
+| Top static IR | 1.4% (its share of 2%) | 1.15% (VDD), 1.06% (VSS); with the partition's 0.32%, at most 1.47% | rel3, rel4 |
+| Top data slew, SS | at most 320 ps | worst 269 ps | rel3 |
+| Top DRC, LVS, equivalence, gate-level simulation | passing | passing | rel3 |
+| Top cells | 14,000 estimated by the requirements; 21,300 in the corrected plan | 20,684 at synthesis (flow count), 25,542 placed | rel4, rel3 |
+| Flat timing across the hierarchy | slack at least 0 | setup +3.9 ps, hold +1.9 ps | rel1b |
+| Core skew across the hierarchy | at most 100 ps | **104.2 ps** at `u_dist.table_took_q`, from the clock-pin copy that ac0c500 moved ahead of the balance; not measured on a later database | rel1b |
+| SLVT share | at most 32% of cells | partition 6.7%, top 5.3%, chip 6.5% | rel1b |
+| Idle power | at most 15% of full load, standard cells | 13.1% at SS (9.6% at TT) | rel1b |
+| Scan shift through every chain | all chains | 4 of 4 in the partition, 19 of 19 at the top | rel1b |
+| Power, workload, TT | estimate | partition 17.3 mW, top 86.0 mW | rel4, rel3 |
+| Throughput, block | at most 64 cycles per gate | 64 (bench `workload`) | rel4 (sign-off bench) |
+| Throughput, partition | at most 256 cycles per gate | 256 (bench `workload`) | rel4 (sign-off bench) |
+| RTL line and branch coverage | 90% each | partition 99.3% and 99.3%, top 99.1% and 98.2% | ci-816d890 |
+| Mutants caught | 85% of 30, 70% of 20 in control | partition 28 of 30 and 18 of 20, top 27 of 30 and 15 of 20 | ci-816d890, runs/mutants.rst |
+
+## Open items
+
+- The top is not signed off from a clean checkout (see Status). A whole
+  `make signoff` takes about seven hours on the present machine. Both ECO
+  stages route every net again; keeping the unchanged nets' wires failed in
+  the router (eco-changed-nets-trial, runs/clean_signoff.rst).
+- Partition utilization: 57.2% against 54% within 2 points, after three
+  attempts (`signoff/pending`).
+- `u_dist.table_took_q` has 6.2 ps of port register skew margin at the top
+  (rel3), and core skew on a database after commit ac0c500 has not been
+  measured.
+- The builds are not exactly repeatable: the same partition files routed to
+  183,101 um of wire in rel1 and 183,130 um in rel3.
+- The swap stage's clock step (816d890) has been seen to act on one path only.
+- Design review items K1, K4 (as a structure), K7 and K8 (doc/design_review.rst).
+- Top mutant 110 is caught by a bench run but not counted by the sign-off
+  tool; the unreachability of top mutant 9 is argued, not proved
+  (runs/mutants.rst).
+- The records of rel1, rel1b, rel3 and rel3s rest on figures read during the
+  runs: their build folders were lost when the machine was replaced.
 
 ## Tools
 
@@ -152,17 +123,21 @@ and checks that the withdrawn memory shape appears nowhere in the build.
 
 `make signoff` builds both levels to GDS (partition first, then the top on the
 partition's routed views), runs the whole `signoff run` on each (the
-partition's while the top is built), the scan shift
-simulation through every chain of the final netlists (`make scan-shift`) and
-the project's own checks (`make own-checks`: flat timing across the hierarchy,
-core skew, utilization and channels, SLVT share, idle power, and the
-structural proof behind the functional mode's setup exception on the scan
-inputs), and the
-withdrawn-shape check. In clean-b, from an empty `build/`, the partition
-took 1 hour 24 minutes to GDS and its views, the top 67 minutes from synthesis
-to detailed routing; the second make run, from the top's ECO stage on, took
-2 hours 5 minutes (ECO 72 minutes, sign-off, scan shift and own checks the
-rest), so the whole target takes about 4 hours 30 minutes.
+partition's while the top is built), the scan shift simulation through every
+chain of the final netlists (`make scan-shift`), the project's own checks
+(`make own-checks`: flat timing across the hierarchy, core skew, utilization
+and channels, SLVT share, idle power, and the structural proof behind the
+functional mode's setup exception on the scan inputs) and the withdrawn-shape
+check. In rel4, from an empty `build/` on a 15-core 2.0 GHz machine, the
+partition took 2 hours 43 minutes to GDS and its views; the top reached
+detailed routing 21 minutes later, was still in it after 1 hour 46 minutes,
+and was stopped there; on the
+machine before, rel3 took 1 hour 34 minutes for the partition and about
+three hours for the top, some 5 hours 50 minutes in all. The target exits non-zero while the partition utilization
+row stays open, since its own check fails.
+
+The release run is `signoff run signoff/NAME.toml --release` on each level
+after `make signoff`, each with its own `--out`.
 
 Other targets: `make cases` (vectors from `model/gen_cases.py`), `make bench`
 (all bench runs in Verilator), `make place-part`, `make place-top`,
@@ -198,3 +173,39 @@ which the sign-off bench does not carry.
 | `scripts/` | the project's own checks |
 | `doc/` | specification, interface, memory map, integration notes, design review |
 | `runs/` | run table, run records and the sign-off figures (`signoff.csv`) |
+
+## History
+
+RTL freeze: commit 0217378. After it, the flush assertion in the dwell control
+was armed only after a reset (commit b2f0ea5), because the top's gate-level
+runs start the partitions from random states; the logic is the same. The
+routed reports and the testbench then led to four more RTL changes, none of
+which changed a latency or the record timing: the map controller takes the
+wide fields of a clutter request one edge after the selection, with a one-hot
+arbiter (its setup miss of 88.2 ps in route-top-i came from this path); the
+distributor raises no flush wake while the map clears, which had held every
+partition's root gate open through a clear; a commanded clear waits for padded
+beats, which could otherwise overrun clutter updates waiting behind it; and
+the window tables keep the coefficient index and the beat-0 test ready for
+both outcomes of the take (commit 1927c35), since the path from
+`s_axis_tvalid` through the take copy missed setup by 22.8 ps in clean-b
+(runs/take_copy.rst). The outline is 360.045 by 240.03 um (3:2, 86,422 um2),
+with partitions of 265.14 by 54.81 um (the specification, section Floorplan).
+
+Earlier databases read SIGNOFF PASS only when built in the working tree:
+route-part-h and route-top-n (runs/routing.rst, runs/clock_tree.rst), from RTL
+before commit 1927c35. The clean runs before rel4 (runs/clean_signoff.rst):
+
+- clean-a (commit 0479465): both levels open; the top missed setup by
+  140.2 ps, IR and clock limits.
+- clean-b (commits e2e3929 and e7d43d1): partition SIGNOFF PASS; top missed
+  setup by 22.8 ps on the take copy, fixed in 1927c35 and 421b00f.
+- rel1 (commit c49bdbc): partition SIGNOFF PASS; the top's swap stage stopped
+  on a port endpoint (fixed in 6bd8ee1). On its database (rel1b) the top
+  failed port register skew at `u_dist.table_took_q`, 67.2 ps, from a clock
+  pin copy put in after the balance (fixed in ac0c500).
+- rel3 (commit ac0c500): partition SIGNOFF PASS, also with `--release`; top
+  SIGNOFF FAIL on hold, -0.64 ps on one scan link, which the swap stage's
+  clock step of 816d890 takes to +3.01 ps on the same database.
+- rel4 (commit 816d890): partition SIGNOFF PASS, also with `--release`; the
+  top was stopped in detailed routing.
