@@ -969,6 +969,15 @@ plus the macros. Overflow is global routing's, DRC the sign-off deck's markers b
      - 
      - 
      - 
+   * - ci-f95e336
+     - both
+     - .ci/run on a clean clone of commit f95e336 with an empty HOME (34 minutes, beside rel4's top routing); 9 passed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records: `first synthesis and width <part_synthesis.rst>`_, `first
 placements <placement.rst>`_, `late dwell tag <dwell_tag.rst>`_, `checks
