@@ -46,8 +46,12 @@ The ECO stage's own figures::
 
 The top followed on the partition's views: synthesis at 23:05 (20,684
 cells), placement at 23:12, the tree at 23:19, global routing at 23:26
-(6 minutes 51 seconds). Its detailed routing was in its third optimization
-pass at 01:12 (2,134 violations after the second), and at the rate of this
+(6 minutes 51 seconds). Its detailed routing (12 threads) had run 2 hours
+29 minutes when the run was stopped at 01:55: 2,134 violations after the
+second optimization pass, then 48, 16, 14 and 14 after the next four, and the
+following pass 10% through with 14. The three processes then running, the
+``make signoff`` target, its make of ``build/dpm_top/6_final.odb`` and the
+router, ended there. At the rate of this
 machine its ECO stage, swap stage, sign-off and own checks would have taken
 some three hours more, which the run could not be given. **The run was stopped in detailed routing: the top
 of rel4 has no result, and nothing is signed off at the top from a clean

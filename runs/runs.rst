@@ -953,7 +953,7 @@ plus the macros. Overflow is global routing's, DRC the sign-off deck's markers b
      - 7,352.5
    * - rel4
      - dpm_top
-     - the same make; synthesis 20,684 cells, detailed routing in its third pass (2,134 violations after the second) when the run was stopped, some three hours short of its end on this machine; no result
+     - the same make; synthesis 20,684 cells; detailed routing (12 threads) had run 2 hours 29 minutes, its passes after the second ending at 48, 16, 14 and 14 violations, and was 10% into the next with 14 when the run was stopped at 01:55, some three hours short of its end on this machine; no result
      - 
      - 
      - 

@@ -30,7 +30,9 @@ partition is signed off from a clean checkout; the top is not.
 - Top: no clean run of commit 816d890 has reached sign-off. rel4's top was
   stopped in detailed routing, because on the present machine the whole
   `make signoff` takes about seven hours (the partition alone 2 hours
-  43 minutes), and the run could not be given that time. The last clean top,
+  43 minutes), and the run could not be given that time. Its detailed
+  routing had reached 14 violations after 2 hours 29 minutes when it was
+  stopped. The last clean top,
   rel3 (commit ac0c500), read SIGNOFF FAIL with 29 checks passing: hold at FF
   missed by 0.64 ps on one scan link. Commit 816d890 adds a clock step to the
   swap stage, which on rel3's database took that endpoint to +3.01 ps with
