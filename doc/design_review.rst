@@ -497,5 +497,10 @@ Status after rel4
   SIGNOFF PASS on the partition, also with ``--release`` (clock skew 31.9 ps
   at 396.7 ps of latency, port register skew 14.6 ps at SS). Its top was
   stopped in detailed routing and has no result, so nothing is signed off at
-  the top from a clean checkout.
+  the top from a clean checkout. Resumed on its kept build folder, its top
+  routed to 0 violations and entered the ECO stage (setup -30.06 ps and hold
+  -24.56 ps before it, 116 balance buffers at 108 tree cells, leaf nets
+  computed at 686.8 to 703.3 ps); after it and the swap stage the flow's
+  timing read setup +3.90 ps and hold +4.75 ps, and the run was stopped
+  during the top's sign-off, before its verdict.
 - K1, K4 (as a structure), K7 and K8 stay open.

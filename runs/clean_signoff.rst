@@ -47,20 +47,73 @@ The ECO stage's own figures::
 The top followed on the partition's views: synthesis at 23:05 (20,684
 cells), placement at 23:12, the tree at 23:19, global routing at 23:26
 (6 minutes 51 seconds). Its detailed routing (12 threads) had run 2 hours
-29 minutes when the run was stopped at 01:55: 2,134 violations after the
-second optimization pass, then 48, 16, 14 and 14 after the next four, and the
-following pass 10% through with 14. The three processes then running, the
-``make signoff`` target, its make of ``build/dpm_top/6_final.odb`` and the
-router, ended there. At the rate of this
-machine its ECO stage, swap stage, sign-off and own checks would have taken
-some three hours more, which the run could not be given. **The run was stopped in detailed routing: the top
-of rel4 has no result, and nothing is signed off at the top from a clean
-checkout.** The partition's routed picture is ``rel4_dpm_part_routed.png`` in
-this folder (M4 to M7, 600 pixels wide).
+29 minutes when the target was stopped at 01:55, with 2,134 violations after
+the second optimization pass, then 48, 16, 14 and 14 after the next four.
+
+The build folder was kept on the machine, and at 02:38 the next day
+``make signoff JOBS=6`` was started again in the same clone, on the same
+commit and thread counts (rel4, resumed). The stage stamps hold the content
+of each stage's inputs, so nothing up to the top's global routing was built
+again: the make went on from the top's detailed routing, which had no saved
+database. The partition's sign-off, which the target runs beside the top's
+build, ran again on the same database (02:38 to 03:07) and read the same
+verdict and figures (SIGNOFF PASS, 29 passed; setup +12.85 ps, hold
++8.31 ps). The top's detailed routing repeated the first attempt's counts
+pass for pass (13,884, 4,659, 2,134, 48, 16, 14, 14) and ended with
+0 violations after 3 hours 2 minutes (10,904 s, 960% CPU, 17.1 GB peak).
+The ECO stage started at 05:40 on the routed and extracted database::
+
+   before: setup -30.06 ps, hold -24.56 ps, TNS -76.94 ps, clock-pin slew 85.3 ps (1 pins over 60 ps)
+   clock balance extracted: 441 leaf nets, mean arrivals 585.3 to 695.1 ps
+   clock balance: 16.5 ps a buffer, the median of 274 chained buffers
+   clock balance: 116 buffers at 108 tree cells, leaf nets computed at 686.8 to 703.3 ps
+   ECO round 1: 3 clock buffers, 596 new, 7 resized and 0 moved cells, 26965 nets to route
+
+after three clock-pin copies (1, 10 and 3 pins) ahead of the balance. Its
+detailed routing, every net again, took 150 minutes to 0 violations and
+ended at::
+
+   after: setup -12.13 ps, hold -1.26 ps, TNS -53.17 ps, clock-pin slew 52.0 ps (0 pins over 60 ps)
+   round 1: 116 balance buffers, 3 clock buffers, 596 new, 7 resized and 0 moved cells, 26965 nets routed again
+   0 router violations after the last round, 150 minutes
+
+The swap stage (08:11 to 08:13) made five swaps, all to faster flavours and
+none on a clock path, and read, in the flow's own timing::
+
+   figure                         before          after
+   setup (ps)                     -14.64           3.90
+   hold (ps)                        4.75           4.75
+
+The final stage wrote the top's GDS and views at 08:17, and the top's sign-off
+(``make signoff-top``, six jobs) and a ``--release`` run (four jobs,
+``build/signoff/rel_top``) started beside ``make handoff``, which completed.
+When the target was stopped at 09:10 the top's sign-off had printed these
+lines, and DRC was still running, with levels, goals and record after it::
+
+   PASS  slack        42 of 42 items passed, 210 s
+   PASS  clocks       16 of 16 items passed, 624 s
+   PASS  gatesim      24 of 24 items passed, 647 s
+   PASS  routing      6 of 6 items passed, 725 s
+   PASS  ir           2 of 2 items passed, 825 s
+   PASS  lvs          7 of 7 items passed, 1043 s
+   PASS  mutants      2 of 2 items passed, 1728 s
+
+with lock, design, bench, placement, size, structure, grid, equiv,
+electrical, parasitics, corners, coverage, crossings, exceptions, constrained,
+power, sdc, macros and rtl passing as well. **The top of rel4 has no sign-off
+verdict, and nothing is signed off at the top from a clean checkout**; these
+lines are no verdict, since DRC, levels and record had not been judged and no
+report was written. The scan shift, the own checks and the withdrawn-shape
+check had not started. The routed, ECO, swap and final databases are kept
+with their stage stamps, so a further ``make signoff`` in the same clone
+starts at the sign-offs.
 
 The run time is now the obstacle. On this machine a whole ``make signoff``
-would take some seven hours, most of it detailed routing and the two ECO
-stages, each of which routes every net again. A trial on rel4's routed
+takes some ten hours (rel4: partition 2 hours 43 minutes, the top to global
+routing 21 minutes, its detailed routing 3 hours 2 minutes, its ECO stage
+some 2.5 hours, then the swap stage, both sign-offs and the own checks), most
+of it detailed routing and the two ECO stages, each of which routes every net
+again. A trial on rel4's routed
 partition (eco-changed-nets-trial, a copy of the ECO stage outside the
 repository) kept the wires of every net whose pins, cells and places were
 unchanged (49,593 nets) and took the wires off the 399 that the ECO had

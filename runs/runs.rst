@@ -960,6 +960,15 @@ plus the macros. Overflow is global routing's, DRC the sign-off deck's markers b
      - 
      - 
      - 
+   * - rel4, resumed
+     - dpm_top
+     - make signoff JOBS=6 again in rel4's clone on its kept build folder (stages rebuilt only where no saved database existed); the partition's sign-off again SIGNOFF PASS with the same figures; top detailed routing 0 violations after 3 hours 2 minutes; ECO stage before: setup -30.06 ps, hold -24.56 ps; 3 clock-pin copies, 116 balance buffers, 596 new cells; ECO reroute 150 minutes, 0 violations, setup -12.13 ps, hold -1.26 ps; swap stage 5 swaps, setup +3.90 ps, hold +4.75 ps (flow timing); final stage 08:17; stopped at 09:10 during the top sign-off with every check judged so far passing and DRC, levels and record not judged: no verdict
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - eco-changed-nets-trial
      - dpm_part
      - a copy of the ECO stage on rel4's routed partition that keeps the wires of the 49,593 unchanged nets and routes the 399 changed ones: 1,056,294 violations at the end of the router's first pass, then a segmentation fault (60 minutes, 3 threads); not adopted

@@ -27,12 +27,20 @@ partition is signed off from a clean checkout; the top is not.
   rel4, the `make signoff` of commit 816d890 from an empty `build/`
   (runs/clean_signoff.rst). The same held in rel3 (commit ac0c500) and rel1
   (commit c49bdbc).
-- Top: no clean run of commit 816d890 has reached sign-off. rel4's top was
-  stopped in detailed routing, because on the present machine the whole
-  `make signoff` takes about seven hours (the partition alone 2 hours
-  43 minutes), and the run could not be given that time. Its detailed
-  routing had reached 14 violations after 2 hours 29 minutes when it was
-  stopped. The last clean top,
+- Top: no clean run of commit 816d890 has reached sign-off. rel4's
+  `make signoff` was started again on its kept build folder (same clone,
+  commit and thread counts); the top's detailed routing then ended with
+  0 violations after 3 hours 2 minutes, and its ECO stage, which routes every
+  net again, ended after 150 minutes at setup -12.13 ps and hold -1.26 ps in
+  the flow's timing; the swap stage took these to +3.90 ps and +4.75 ps. The
+  target was stopped during the top's sign-off, with every check judged so
+  far passing (slack, clocks, IR, LVS, gate-level simulation and others) and
+  DRC, levels and record not yet judged, so rel4's top has no sign-off
+  verdict (runs/clean_signoff.rst). On the present machine a whole
+  `make signoff` takes about ten hours (partition 2 hours 43 minutes, top
+  detailed routing 3 hours, the top's ECO stage about 2.5 hours, then the
+  swap stage, sign-off and own checks), longer than one run could be given.
+  The last clean top to reach sign-off,
   rel3 (commit ac0c500), read SIGNOFF FAIL with 29 checks passing: hold at FF
   missed by 0.64 ps on one scan link. Commit 816d890 adds a clock step to the
   swap stage, which on rel3's database took that endpoint to +3.01 ps with
@@ -87,7 +95,7 @@ and are estimates.
 ## Open items
 
 - The top is not signed off from a clean checkout (see Status). A whole
-  `make signoff` takes about seven hours on the present machine. Both ECO
+  `make signoff` takes about ten hours on the present machine. Both ECO
   stages route every net again; keeping the unchanged nets' wires failed in
   the router (eco-changed-nets-trial, runs/clean_signoff.rst).
 - Partition utilization: 57.2% against 54% within 2 points, after three
@@ -132,8 +140,8 @@ and channels, SLVT share, idle power, and the structural proof behind the
 functional mode's setup exception on the scan inputs) and the withdrawn-shape
 check. In rel4, from an empty `build/` on a 15-core 2.0 GHz machine, the
 partition took 2 hours 43 minutes to GDS and its views; the top reached
-detailed routing 21 minutes later, was still in it after 1 hour 46 minutes,
-and was stopped there; on the
+detailed routing 21 minutes later, which took 3 hours 2 minutes to
+0 violations when the run was resumed on its kept build folder; on the
 machine before, rel3 took 1 hour 34 minutes for the partition and about
 three hours for the top, some 5 hours 50 minutes in all. The target exits non-zero while the partition utilization
 row stays open, since its own check fails.
