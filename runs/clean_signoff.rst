@@ -86,9 +86,13 @@ none on a clock path, and read, in the flow's own timing::
 
 The final stage wrote the top's GDS and views at 08:17, and the top's sign-off
 (``make signoff-top``, six jobs) and a ``--release`` run (four jobs,
-``build/signoff/rel_top``) started beside ``make handoff``, which completed.
+``build/signoff/rel_top``; rel4-top-release) started beside ``make handoff``,
+which wrote the 18 views of both levels in 12 minutes (handoff-rel4). The
+``--release`` run had judged every check up to LVS and RTL, all passing, and
+was at 78 of 185 DRC windows when it was stopped with the target.
 When the target was stopped at 09:10 the top's sign-off had printed these
-lines, and DRC was still running, with levels, goals and record after it::
+lines, and DRC was still running (161 of its 185 windows done), with levels,
+goals and record after it::
 
    PASS  slack        42 of 42 items passed, 210 s
    PASS  clocks       16 of 16 items passed, 624 s

@@ -962,7 +962,25 @@ plus the macros. Overflow is global routing's, DRC the sign-off deck's markers b
      - 
    * - rel4, resumed
      - dpm_top
-     - make signoff JOBS=6 again in rel4's clone on its kept build folder (stages rebuilt only where no saved database existed); the partition's sign-off again SIGNOFF PASS with the same figures; top detailed routing 0 violations after 3 hours 2 minutes; ECO stage before: setup -30.06 ps, hold -24.56 ps; 3 clock-pin copies, 116 balance buffers, 596 new cells; ECO reroute 150 minutes, 0 violations, setup -12.13 ps, hold -1.26 ps; swap stage 5 swaps, setup +3.90 ps, hold +4.75 ps (flow timing); final stage 08:17; stopped at 09:10 during the top sign-off with every check judged so far passing and DRC, levels and record not judged: no verdict
+     - make signoff JOBS=6 again in rel4's clone on its kept build folder (stages rebuilt only where no saved database existed); the partition's sign-off again SIGNOFF PASS with the same figures; top detailed routing 0 violations after 3 hours 2 minutes; ECO stage before: setup -30.06 ps, hold -24.56 ps; 3 clock-pin copies, 116 balance buffers, 596 new cells; ECO reroute 150 minutes, 0 violations, setup -12.13 ps, hold -1.26 ps; swap stage 5 swaps, setup +3.90 ps, hold +4.75 ps (flow timing); final stage 08:17; stopped at 09:10 during the top sign-off with every check judged so far passing, DRC at 161 of 185 windows, levels, goals and record not judged: no verdict
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - rel4-top-release
+     - dpm_top
+     - signoff run --release -j 4 on rel4's top beside its sign-off, from 08:18; stopped at 09:10 with every check judged so far passing (through lvs and rtl), DRC at 78 of 185 windows, mutants, levels and record not judged; no verdict
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - handoff-rel4
+     - both
+     - make handoff on rel4's final databases (commit 816d890), beside the top's sign-off: 18 views in build/handoff/{dpm_part,dpm_top}/, 12 minutes; the top's views come from a database with no sign-off verdict
      - 
      - 
      - 

@@ -30,7 +30,7 @@ partition is signed off from a clean checkout; the top is not.
 - Top: no clean run of commit 816d890 has reached sign-off. rel4's
   `make signoff` was started again on its kept build folder (same clone,
   commit and thread counts); the top's detailed routing then ended with
-  0 violations after 3 hours 2 minutes, and its ECO stage, which routes every
+  0 violations after 3 hours 2 minutes (run "rel4, resumed"), and its ECO stage, which routes every
   net again, ended after 150 minutes at setup -12.13 ps and hold -1.26 ps in
   the flow's timing; the swap stage took these to +3.90 ps and +4.75 ps. The
   target was stopped during the top's sign-off, with every check judged so
@@ -47,8 +47,9 @@ partition is signed off from a clean checkout; the top is not.
   setup unchanged at +7.72 ps (swap-clock-trial, the flow's own timing); a
   sign-off of that database (rel3s) had passed every check up to DRC when the
   machine was replaced, and its verdict was lost.
-- The hand-off target `make handoff` ran on rel3s (18 files); it has not run
-  on rel4, whose top is missing.
+- The hand-off target `make handoff` wrote all 18 views on rel4's final
+  databases in 12 minutes (handoff-rel4); the top's views come from a
+  database that has no sign-off verdict, so they are not released.
 - CI: `.ci/run` passed on a clean clone of 816d890 with an empty HOME
   (ci-816d890, 9 passed, 30 minutes). The commits after 816d890 change only
   records and docs.
