@@ -503,4 +503,12 @@ Status after rel4
   computed at 686.8 to 703.3 ps); after it and the swap stage the flow's
   timing read setup +3.90 ps and hold +4.75 ps, and the run was stopped
   during the top's sign-off, before its verdict.
+- Run a third time on the same build folder, with no stage built again,
+  rel4's top reads SIGNOFF PASS (30 checks), also with ``--release``: setup
+  +1.8 ps at SS, hold +4.7 ps at FF, port register skew 32.5 ps at
+  ``u_dist.table_took_q``, clock-pin slew 49.1 ps, IR 1.15% (VDD). The own
+  checks on it pass flat timing (+1.8 / +4.7 ps) and core skew (63.8 ps at
+  FF; the top's own registers 53.0 ps, 3 ps over their 50 ps share), and
+  fail only on partition utilization (57.2%, pending). Commit 816d890 is
+  release 1.0.
 - K1, K4 (as a structure), K7 and K8 stay open.

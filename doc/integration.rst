@@ -9,11 +9,11 @@ are delivered as layout, abstract and netlist, and the partition views are
 those that the top was built on. Ports, formats and registers are given in the
 Irbis-DPM interface document, and the memories in the Irbis-DPM memory map.
 
-The partition is signed off from a clean checkout (rel4, commit 816d890);
-the top is not: its last clean run, rel3, missed hold by 0.64 ps on one
-endpoint, and rel4's top was stopped before sign-off. Figures below that
-were measured name the run that produced them (see the run log); those of
-rel1b and rel3 were read during the runs, whose reports were lost. Figures that involve the SRAMs rest on
+Release 1.0 is commit 816d890. Both levels are signed off from a clean
+checkout of it (run rel4: SIGNOFF PASS on each level, also with
+``--release``). Figures below that were measured name the run that produced
+them (see the run log); those of rel1b and rel3 were read during the runs,
+whose reports were lost. Figures that involve the SRAMs rest on
 their typical-only timing views and on assumed macro power, so they are
 estimates.
 
@@ -64,12 +64,12 @@ stand below, with the counts of the runs that the views come from.
      - 14,000
      - 21,300
      - 20,684 (rel4, the flow's count)
-     - 25,542 (rel3)
+     - 25,733 (rel4)
    * - Block
      - 122,000
      - 207,300
      - 206,652
-     - 225,062
+     - 225,253
 
 Clocks
 ======
@@ -87,13 +87,13 @@ Clocks
      - 909 ps (1.1 GHz)
      - 10 ns
      - west edge, M4, mid-height
-     - 651.1 ps (rel3), and 396.7 ps after the ``dpm_part`` pin
+     - 657.5 ps (rel4), and 396.7 ps after the ``dpm_part`` pin
        (rel4)
    * - ``reg_clk``
      - 5 ns (200 MHz)
      - 10 ns
      - north edge, M5
-     - 163.7 ps (route-top-i)
+     - 161.6 ps (rel4)
 
 The two clocks are asynchronous and may come from unrelated sources. The only
 paths between them are the register port handshake, whose request and
@@ -109,12 +109,12 @@ Each partition has one root gate at its ``core_clk`` pin, and the top gates
 its moment unit, formatter and FIFO together from one gate.
 
 The ``core_clk`` skew across the hierarchy is specified at 100 ps, measured
-flat over every register of the top and the four partitions. The last
-measurement, on rel1b, read 104.2 ps at ``u_dist.table_took_q``, whose
-clock-pin copy the top's ECO stage then put in after the balance; commit
-ac0c500 puts it in first, and core skew has not been measured on a database
-built since. Inside a partition the skew is 31.9 ps at 396.7 ps of latency
-(rel4), against the 50 ps planned for it.
+flat over every register of the top and the four partitions. On rel4 it
+reads 63.8 ps at FF (415.8 ps at ``u_part2/wake_delay_q`` to 479.7 ps at
+``u_fifo.spare_q[17]``) and 50.0 ps at SS. Inside a partition the skew is
+31.9 ps at 396.7 ps of latency (rel4's partition sign-off), against the 50 ps
+planned for it; the top's own registers spread over 53.0 ps at FF, 3 ps more
+than the top's 50 ps share.
 
 Resets
 ======
@@ -193,15 +193,15 @@ between them.
      - rel4
    * - ``dpm_top``
      - 1.4% (8.8 mV)
-     - 1.15% on ``VDD``, 1.06% on ``VSS``
-     - rel3
+     - 1.15% (8.06 mV) on ``VDD``, 1.06% (7.42 mV) on ``VSS``
+     - rel4
 
 Both levels meet their shares, and the two drops add to at most 1.47% on
 ``VDD`` against the 2% limit. The analysis assumes 1.0 mW for each spectra
 macro, 0.6 mW for each ``fakeram7_2048x39`` and 0.8 mW for the FIFO macro,
 and takes each partition at the power of its own run (17.3 mW on the
-workload at TT, rel4). The sign-off power of the block is 86.0 mW on the
-workload at TT (rel3), an estimate.
+workload at TT, rel4). The sign-off power of the block is 85.8 mW on the
+workload at TT (rel4), an estimate.
 
 Port timing
 ===========
@@ -283,7 +283,7 @@ land on the ungated clock.
 
 The port registers must clock within 45.5 ps of their mean arrival. In the
 routed views all of them lie inside it: at the top the worst is
-``u_dist.table_took_q``, 39.3 ps late (rel3), and in the partition
+``u_dist.table_took_q``, 32.5 ps late at SS (rel4), and in the partition
 ``cfg_noise_thr_q[6]``, 14.6 ps late at SS (rel4).
 
 Pins
@@ -397,7 +397,7 @@ is 1. Capture (``scan_mode`` 1, ``scan_en`` 0) is not a timed mode.
 No chain mixes the two clocks. An inverting chain returns the complement of
 what was shifted in. The partition on its own has ``scan_in[3:0]`` and
 ``scan_out[3:0]`` with the four chains above. The scan shift simulation
-passes through all 19 chains of route-top-i and the four of route-part-e, and again on rel1b.
+passes through all 19 chains of route-top-i and the four of route-part-e, and again on rel1b and on rel4 (release 1.0).
 
 Start-up sequence
 =================
@@ -433,7 +433,7 @@ the last sample the partitions have no work left and their root clock gates
 close. Only the moment unit and the FIFO keep running, until the last records
 have been sent. Over cycles 256 to 512 after the last valid sample the
 standard-cell power must be at most 15% of the sustained workload's. It is
-13.1% at SS and 9.6% at TT (rel1b).
+13.1% at SS and 9.6% at TT (rel4).
 
 If the stream pauses inside a group, no flush takes place. The partial dwells
 wait in the partitions with their clocks gated, and the records of the group
@@ -559,3 +559,50 @@ the ports that reach a macro or the partition is written to
 
 The GDS of each level holds the SRAMs as empty cells of the macro's name, and
 the chip merges their layout. The top's GDS contains the partition's layout.
+
+Release 1.0 views
+-----------------
+
+``make handoff`` on rel4's final databases (commit 816d890, run handoff-rel4)
+wrote these 18 files; after both sign-offs ``make -n handoff`` found nothing
+to build, and the GDS, netlist and SPEF of each level are byte-identical to
+the final databases that were signed off. The first 16 digits of each file's
+SHA-256 identify it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Path
+     - ``dpm_part``
+     - ``dpm_top``
+   * - ``build/handoff/LEVEL/LEVEL.gds``
+     - e1cd8af20e7bb6f7
+     - 60ebff4753c778d4
+   * - ``build/handoff/LEVEL/LEVEL.lef``
+     - 967e8abdb147fd8b
+     - defb188f86404f40
+   * - ``build/handoff/LEVEL/LEVEL.v``
+     - 906aa159da3f170b
+     - 205592e734f1471a
+   * - ``build/handoff/LEVEL/LEVEL.spef``
+     - a074634c493cc491
+     - 103dbe41c2399983
+   * - ``build/handoff/LEVEL/LEVEL_slow.lib``
+     - 986af6cdb48f95a3
+     - c67cf64981be993b
+   * - ``build/handoff/LEVEL/LEVEL_typical.lib``
+     - 13fdeb40fe30fe10
+     - 6ec1fae04c4a77b9
+   * - ``build/handoff/LEVEL/LEVEL_fast.lib``
+     - e641d93b08f285e5
+     - b0a0f5ae9b595567
+   * - ``build/handoff/LEVEL/LEVEL_func.sdc``
+     - bda61ed15835887c
+     - 592f412452510462
+   * - ``build/handoff/LEVEL/LEVEL_shift.sdc``
+     - 8e14a506e8b365a5
+     - e08f557a806f2965
+
+The builds are not exactly repeatable (the run log), so a new build of the
+same commit can give files with other digits.

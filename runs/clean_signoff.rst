@@ -5,6 +5,12 @@ make signoff from a clean checkout
 rel4
 ----
 
+Result: SIGNOFF PASS at both levels, and SIGNOFF PASS with ``--release`` at
+both levels, on commit 816d890 built from an empty ``build/``; every own
+check, the scan shift through all 19 chains and the withdrawn-shape check
+pass except ``floorplan_figures`` (partition utilization 57.2%, pending).
+The run took three sessions on one clone and build folder, as told below.
+
 ``make signoff JOBS=6`` started at 20:22 in a fresh clone of commit 816d890
 with an empty ``build/``, on the pinned thread counts, on a machine with 15
 cores at 2.0 GHz. ``.ci/run`` ran beside it for its first 30 minutes
@@ -86,31 +92,75 @@ none on a clock path, and read, in the flow's own timing::
 
 The final stage wrote the top's GDS and views at 08:17, and the top's sign-off
 (``make signoff-top``, six jobs) and a ``--release`` run (four jobs,
-``build/signoff/rel_top``; rel4-top-release) started beside ``make handoff``,
-which wrote the 18 views of both levels in 12 minutes (handoff-rel4). The
-``--release`` run had judged every check up to LVS and RTL, all passing, and
-was at 78 of 185 DRC windows when it was stopped with the target.
-When the target was stopped at 09:10 the top's sign-off had printed these
-lines, and DRC was still running (161 of its 185 windows done), with levels,
-goals and record after it::
+``build/signoff/rel_top``) started beside ``make handoff``, which wrote the
+18 views of both levels in 12 minutes (handoff-rel4). Both sign-off runs were
+stopped with the target at 09:10, before their verdicts (every check judged
+by then had passed; the top's DRC stood at 161 of 185 windows).
 
-   PASS  slack        42 of 42 items passed, 210 s
-   PASS  clocks       16 of 16 items passed, 624 s
-   PASS  gatesim      24 of 24 items passed, 647 s
-   PASS  routing      6 of 6 items passed, 725 s
-   PASS  ir           2 of 2 items passed, 825 s
-   PASS  lvs          7 of 7 items passed, 1043 s
-   PASS  mutants      2 of 2 items passed, 1728 s
+At 09:58 the same day ``make signoff JOBS=6`` was started a third time in the
+same clone, on the same commit, thread counts and kept build folder (rel4,
+third session). No stage was built again: the make went straight to the
+sign-offs. The partition's sign-off ran a third time on the same database
+and read the same verdict and figures. The top's sign-off (10:15 to 11:09,
+six jobs) read::
 
-with lock, design, bench, placement, size, structure, grid, equiv,
-electrical, parasitics, corners, coverage, crossings, exceptions, constrained,
-power, sdc, macros and rtl passing as well. **The top of rel4 has no sign-off
-verdict, and nothing is signed off at the top from a clean checkout**; these
-lines are no verdict, since DRC, levels and record had not been judged and no
-report was written. The scan shift, the own checks and the withdrawn-shape
-check had not started. The routed, ECO, swap and final databases are kept
-with their stage stamps, so a further ``make signoff`` in the same clone
-starts at the sign-offs.
+   SIGNOFF PASS dpm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+and ``signoff run signoff/dpm_top.toml --release -j 4 --out
+build/signoff/rel_top``, started beside it at 09:57 (rel4-top-release-b),
+read the same verdict at 11:12, with ``"release": true`` in its report. The
+top's figures, from its report::
+
+   pass setup/func/SS | 0.001792 ns (at least 0), m_axis_tready to m_axis_tdata[43]$_DFF_P_/D
+   pass hold/func/FF | 0.004747 ns (at least 0), u_map.threshold_q[12]$_DFF_P_/QN to u_fifo.spare_q[12]$_DFF_P_/SI
+   pass hold/shift/FF | 0.004747 ns (at least 0), u_map.threshold_q[12]$_DFF_P_/QN to u_fifo.spare_q[12]$_DFF_P_/SI
+   pass port_skew/func/SS/core_clk | 0.032457 ns (at most 0.04545), u_dist.table_took_q$_DFF_P_/CLK at 0.6899, mean 0.6575; 0 of 181 port registers over
+   pass slew/func/TT | 49.097 ps (at most 60), u_fifo.spare_q[17]$_DFF_P_/CLK; 0 of 4623 pins over
+   pass slew/func/SS | 0 pins over; worst output260/A 0.2698 ns (at most 0.32)
+   pass drop/VDD | 1.152 % (at most 1.4), 8.06 mV at u_part0 (145.53, 206.601)
+   pass drop/VSS | 1.0596 % (at most 1.4), 7.42 mV at u_part1 (145.53, 147.465)
+   pass cells | 19401 cells (at most 42000), buffers and ties aside; 28000 planned
+   pass total | 85.8 mW on the run test=workload, mode func, corner TT
+
+Clock skew 49.2 ps at 657.5 ps of latency (SS), 25,733 placed cells of
+3,909.5 um2, 328,910 um of wire, 0 router violations and 0 DRC markers beyond
+a stock block's (185 of the die's 925 windows, the tool's draw), LVS,
+equivalence, gate-level simulation, levels, goals and record passing. Setup
+at SS is the thinnest figure: +1.8 ps on an input path from
+``m_axis_tready``.
+
+The make went on to the scan shift and the own checks::
+
+   scan_shift: PASS 4 chains
+   scan_shift: PASS 19 chains
+   flat_timing: PASS worst setup 1.8 ps (func_SS), worst hold 4.7 ps (func_FF)
+   core_skew: PASS skew 63.8 ps at FF, latency 415.8 ps at u_part2/wake_delay_q$_DFF_P_/CLK to 479.7 ps at u_fifo.spare_q[17]$_DFF_P_/CLK, mean 441.3 ps (limit 100 ps)
+   floorplan_figures: FAIL partition utilization 57.2% (target 54 +-2), widest channel 11.50 um u_part1 to u_map.u_map_ram0.u_macro (limit 12 um)
+   slvt_share: PASS dpm_part 6.7%, dpm_top 4.9%, chip 6.5% (limit 32%)
+   idle_power: PASS idle 9.925 mW of sustained 75.697 mW at SS, 13.1% (TT 9.6%, limit 15%)
+   scan_input_proof: PASS the scan inputs reach only SI pins of scan flops whose SE follows scan_en, and those flops' next state with SE low does not depend on SI
+   PASS fakeram7_64x256 is absent from the platform copy and from 102 built files
+
+The target exited with status 2 at 11:39 (103 minutes in this session), on
+``floorplan_figures`` alone: partition utilization stays the one miss, listed
+in ``signoff/pending``. Core skew at SS reads 50.0 ps (686.3 ps at
+``u_regs.count_low_q[3][8]`` to 736.3 ps at ``u_part1/dwell_threshold[34]``);
+each partition's registers spread over 33.4 ps at SS and 33.6 ps at FF, and
+the top's own registers over 49.0 ps at SS and 53.0 ps at FF, so at FF they
+alone take 3 ps more than the top's 50 ps share of the plan; the whole spread,
+63.8 ps, is within the 100 ps of the requirement. The lines of this
+session are kept in ``rel4_signoff_excerpt.txt``, and the top's routed picture
+in ``rel4_dpm_top_routed.png``. ``make -n handoff`` found nothing to build
+after the sign-offs, and the views' GDS, netlists and SPEF are byte-identical
+to the signed-off final databases.
+
+rel4 is therefore one ``make signoff`` of commit 816d890 from an empty
+``build/``, run in three sessions on the same clone and build folder (20:22 to
+01:55, 02:38 to 09:10, 09:58 to 11:39): the stage stamps compare the content
+of each stage's inputs, so a stopped run resumed where it had no saved
+database, and nothing was edited in between. It is not a run that started
+early in one session and ended in it; on this machine the whole target takes
+some ten hours.
 
 The run time is now the obstacle. On this machine a whole ``make signoff``
 takes some ten hours (rel4: partition 2 hours 43 minutes, the top to global

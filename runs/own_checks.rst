@@ -475,3 +475,27 @@ shift of the top's final netlist (``SCAN_SHIFT_WORK=build/scan_shift_n``)::
 
 The partition's figures and its scan shift are route-part-h's and were not
 run again.
+
+rel4
+----
+
+``make signoff`` of commit 816d890 from an empty ``build/`` (rel4, its third
+session, runs/clean_signoff.rst) ran the scan shift, the own checks and the
+withdrawn-shape check on its own final views of both levels, after SIGNOFF
+PASS at both::
+
+   scan_shift: PASS 4 chains
+   scan_shift: PASS 19 chains
+   flat_timing: PASS worst setup 1.8 ps (func_SS), worst hold 4.7 ps (func_FF)
+   core_skew: PASS skew 63.8 ps at FF, latency 415.8 ps at u_part2/wake_delay_q$_DFF_P_/CLK to 479.7 ps at u_fifo.spare_q[17]$_DFF_P_/CLK, mean 441.3 ps (limit 100 ps)
+   floorplan_figures: FAIL partition utilization 57.2% (target 54 +-2), widest channel 11.50 um u_part1 to u_map.u_map_ram0.u_macro (limit 12 um)
+   slvt_share: PASS dpm_part 6.7%, dpm_top 4.9%, chip 6.5% (limit 32%)
+   idle_power: PASS idle 9.925 mW of sustained 75.697 mW at SS, 13.1% (TT 9.6%, limit 15%)
+   scan_input_proof: PASS the scan inputs reach only SI pins of scan flops whose SE follows scan_en, and those flops' next state with SE low does not depend on SI
+
+Flat setup in shift is +91.3 ps at SS, and flat hold +15.4 ps at SS in both
+modes. Core skew at SS is 50.0 ps (686.3 ps at ``u_regs.count_low_q[3][8]``
+to 736.3 ps at ``u_part1/dwell_threshold[34]``). At FF each partition's
+registers spread over 33.5 to 33.6 ps and the top's own over 53.0 ps
+(426.7 to 479.7 ps), 3 ps more than the top's 50 ps share of the plan. The
+lines are kept in ``rel4_signoff_excerpt.txt``.

@@ -1005,6 +1005,33 @@ plus the macros. Overflow is global routing's, DRC the sign-off deck's markers b
      - 
      - 
      - 
+   * - rel4, third session
+     - dpm_top
+     - make signoff JOBS=6 a third time in rel4's clone on its kept build folder (09:58 to 11:39; no stage built again); the partition's sign-off again SIGNOFF PASS with the same figures; the top's sign-off (-j 6): SIGNOFF PASS, 30 checks (setup +1.8 ps at SS from m_axis_tready, hold +4.7 ps at FF, port register skew 32.5 ps, clock-pin slew 49.1 ps, clock skew 49.2 ps at 657.5 ps, IR 1.15%/1.06%, 25,733 cells, 328,910 um of wire, 85.8 mW); the first clean top to be signed off
+     - +1.8
+     - 0
+     - +4.7
+     - 
+     - 0
+     - 3,909.5
+   * - rel4-top-release-b
+     - dpm_top
+     - signoff run --release -j 4 on rel4's top beside its sign-off (09:57 to 11:12); SIGNOFF PASS, 30 checks, release true
+     - +1.8
+     - 0
+     - +4.7
+     - 
+     - 0
+     - 3,909.5
+   * - rel4 own checks
+     - both
+     - the same make after the sign-offs: scan shift 4 of 4 and 19 of 19 chains; flat timing setup +1.8 ps, hold +4.7 ps; core skew 63.8 ps at FF (50.0 ps at SS); SLVT 6.7%, 4.9%, chip 6.5%; idle power 13.1% at SS; scan input proof and withdrawn-shape check pass; floorplan_figures fails (partition utilization 57.2%); make exits 2 on that check alone (runs/rel4_signoff_excerpt.txt)
+     - +1.8
+     - 0
+     - +4.7
+     - 
+     - 
+     - 
 
 Records: `first synthesis and width <part_synthesis.rst>`_, `first
 placements <placement.rst>`_, `late dwell tag <dwell_tag.rst>`_, `checks
@@ -1020,4 +1047,4 @@ partition's rows by route-part-h (``--only size,placement,slack,clocks,power,rou
 size,placement,slack,power,routing,exceptions,clocks,ir,electrical --record``; the other rows are clean-a's), except the top's cell area, setup and hold slack, which take-f renewed (``--only placement,slack,record --record``) after the RTL change of commit 1927c35. The pictures are drawn by ``scripts/layout_picture.py``
 from the final DEF, with the command of ``make pictures-routed``: the
 partition of route-part-h and the top of route-top-n (drawn 600 pixels wide);
-``rel4_dpm_part_routed.png`` is rel4's partition, ``clean_b_dpm_part_routed.png`` and ``clean_b_dpm_top_routed.png`` are clean-b's and ``take_f_dpm_top_routed.png`` is take-f's, drawn the same way.
+``rel4_dpm_part_routed.png`` and ``rel4_dpm_top_routed.png`` are rel4's partition and top (both 600 pixels wide; the top drawn with ``scripts/layout_picture.py`` directly on the top's final DEF, with the layers and LEF files of ``make pictures-routed``), ``clean_b_dpm_part_routed.png`` and ``clean_b_dpm_top_routed.png`` are clean-b's and ``take_f_dpm_top_routed.png`` is take-f's, drawn the same way.

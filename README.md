@@ -13,55 +13,47 @@ queues the records. The block is built on ASAP7 for a 909 ps core clock with
 `fakeram7_2048x39` for the clutter map and one `fakeram_256x64` for the output
 FIFO.
 
-<img src="runs/rel4_dpm_part_routed.png" width="360" alt="routed partition of rel4, M4 to M7">
+<img src="runs/rel4_dpm_top_routed.png" width="360" alt="routed top of rel4, M4 to M7">
 
-Routed partition of rel4, M4 to M7. The top's latest routed picture is that of
-clean-b (runs/clean_b_dpm_top_routed.png), from the RTL before commit 1927c35.
+Routed top of rel4 (release 1.0), M4 to M7: the four partition strips
+stacked in the west, the clutter map strips, the moment unit and the output
+FIFO in the east. The partition's picture is runs/rel4_dpm_part_routed.png.
 
 ## Status
 
-**The block is not signed off, and release 1.0 has not been made.** The
-partition is signed off from a clean checkout; the top is not.
+**Release 1.0 is commit 816d890, signed off at both levels.** rel4, one
+`make signoff JOBS=6` of that commit in a fresh clone from an empty `build/`,
+read SIGNOFF PASS on the partition (29 checks) and on the top (30 checks),
+and `signoff run --release` read SIGNOFF PASS on each level, with
+`"release": true` in both reports (runs/clean_signoff.rst,
+runs/rel4_signoff_excerpt.txt).
 
-- Partition: SIGNOFF PASS (29 checks) and SIGNOFF PASS with `--release` in
-  rel4, the `make signoff` of commit 816d890 from an empty `build/`
-  (runs/clean_signoff.rst). The same held in rel3 (commit ac0c500) and rel1
-  (commit c49bdbc).
-- Top: no clean run of commit 816d890 has reached sign-off. rel4's
-  `make signoff` was started again on its kept build folder (same clone,
-  commit and thread counts); the top's detailed routing then ended with
-  0 violations after 3 hours 2 minutes (run "rel4, resumed"), and its ECO stage, which routes every
-  net again, ended after 150 minutes at setup -12.13 ps and hold -1.26 ps in
-  the flow's timing; the swap stage took these to +3.90 ps and +4.75 ps. The
-  target was stopped during the top's sign-off, with every check judged so
-  far passing (slack, clocks, IR, LVS, gate-level simulation and others) and
-  DRC, levels and record not yet judged, so rel4's top has no sign-off
-  verdict (runs/clean_signoff.rst). On the present machine a whole
-  `make signoff` takes about ten hours (partition 2 hours 43 minutes, top
-  detailed routing 3 hours, the top's ECO stage about 2.5 hours, then the
-  swap stage, sign-off and own checks), longer than one run could be given.
-  The last clean top to reach sign-off,
-  rel3 (commit ac0c500), read SIGNOFF FAIL with 29 checks passing: hold at FF
-  missed by 0.64 ps on one scan link. Commit 816d890 adds a clock step to the
-  swap stage, which on rel3's database took that endpoint to +3.01 ps with
-  setup unchanged at +7.72 ps (swap-clock-trial, the flow's own timing); a
-  sign-off of that database (rel3s) had passed every check up to DRC when the
-  machine was replaced, and its verdict was lost.
-- The hand-off target `make handoff` wrote all 18 views on rel4's final
-  databases in 12 minutes (handoff-rel4); the top's views come from a
-  database that has no sign-off verdict, so they are not released.
+- The run took three sessions on the same clone and build folder (20:22 to
+  01:55, 02:38 to 09:10, 09:58 to 11:39): the stage stamps compare the
+  content of each stage's inputs, so each restart went on from the last
+  saved database, with nothing edited in between. On the present machine a
+  whole `make signoff` takes some ten hours (partition 2 hours 43 minutes,
+  top detailed routing 3 hours 2 minutes, the top's ECO stage 2.5 hours),
+  more than one session, so it has not been run from start to end in one.
+- After the sign-offs the same make passed the scan shift through all 4
+  partition chains and all 19 top chains, the withdrawn-shape check, and
+  every own check but one: `floorplan_figures` fails on partition
+  utilization, 57.2% against 54% within 2 points, after three attempts
+  (`signoff/pending`). The target exits non-zero on that check alone.
+- `make handoff` wrote all 18 views of both levels from rel4's final
+  databases into `build/handoff/dpm_part/` and `build/handoff/dpm_top/`
+  (handoff-rel4); their GDS, netlists and SPEF are byte-identical to the
+  signed-off databases (doc/integration.rst).
 - CI: `.ci/run` passed on a clean clone of 816d890 with an empty HOME
   (ci-816d890, 9 passed, 30 minutes). The commits after 816d890 change only
   records and docs.
 
 ## Targets and results
 
-Each figure names its run. Partition figures are rel4's (commit 816d890,
-clean). Top figures are rel3's (commit ac0c500, clean; its reports were lost
-with the machine, so these are the figures read during the run) or, where
-rel3's own checks were lost, rel1b's (rel1's clean build of commit c49bdbc,
-taken from the swap stage on at commit 6bd8ee1). Figures that involve the SRAMs rest on their typical-only timing views
-and are estimates.
+Every figure is rel4's (commit 816d890, clean, release 1.0) unless its row
+names another run: the sign-off reports of both levels (build/signoff/dpm_part
+and build/signoff/dpm_top) and the own checks of the same make. Figures that
+involve the SRAMs rest on their typical-only timing views and are estimates.
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
@@ -74,39 +66,43 @@ and are estimates.
 | Partition DRC, LVS, routing | no marker beyond a stock block's | passing, 0 router violations | rel4 |
 | Partition utilization | 54% within 2 points | **57.2% routed** (pending) | rel4 |
 | Partition cells | 27,000 estimated by the requirements; 46,500 in the corrected plan | 46,492 at synthesis (FFT_WIDTH 16), 49,880 placed | rel4 |
-| Top setup, SS | slack at least 0 | +7.7 ps (`u_dist.table_took_q` to `u_dist.s1_coef_q[0][12]`) | rel3 |
-| Top hold, FF | slack at least 0 | **-0.64 ps** on one endpoint (`u_dist.s2_coef_q[12]/SI`); +3.01 ps in the flow's timing after the swap step of 816d890 | rel3; swap-clock-trial |
-| Top port register skew, SS | at most 45.5 ps from the mean | 39.3 ps (`u_dist.table_took_q`, late) | rel3 |
-| Top clock-pin slew, TT | at most 60 ps | 48.4 ps | rel3 |
-| Top static IR | 1.4% (its share of 2%) | 1.15% (VDD), 1.06% (VSS); with the partition's 0.32%, at most 1.47% | rel3, rel4 |
-| Top data slew, SS | at most 320 ps | worst 269 ps | rel3 |
-| Top DRC, LVS, equivalence, gate-level simulation | passing | passing | rel3 |
-| Top cells | 14,000 estimated by the requirements; 21,300 in the corrected plan | 20,684 at synthesis (flow count), 25,542 placed | rel4, rel3 |
-| Flat timing across the hierarchy | slack at least 0 | setup +3.9 ps, hold +1.9 ps | rel1b |
-| Core skew across the hierarchy | at most 100 ps | **104.2 ps** at `u_dist.table_took_q`, from the clock-pin copy that ac0c500 moved ahead of the balance; not measured on a later database | rel1b |
-| SLVT share | at most 32% of cells | partition 6.7%, top 5.3%, chip 6.5% | rel1b |
-| Idle power | at most 15% of full load, standard cells | 13.1% at SS (9.6% at TT) | rel1b |
-| Scan shift through every chain | all chains | 4 of 4 in the partition, 19 of 19 at the top | rel1b |
-| Power, workload, TT | estimate | partition 17.3 mW, top 86.0 mW | rel4, rel3 |
+| Top setup, SS | slack at least 0 | +1.8 ps (`m_axis_tready` to `m_axis_tdata[43]`) | rel4 |
+| Top hold, FF | slack at least 0 | +4.7 ps (`u_map.threshold_q[12]` to `u_fifo.spare_q[12]/SI`, func and shift) | rel4 |
+| Top port register skew | at most 45.5 ps from the mean | 32.5 ps at SS (`u_dist.table_took_q`, late), 19.5 ps at FF | rel4 |
+| Top clock-pin slew, TT | at most 60 ps | 49.1 ps | rel4 |
+| Top clock skew, latency | (within core skew) | 49.2 ps at 657.5 ps, SS | rel4 |
+| Top static IR | 1.4% (its share of 2%) | 1.15% (VDD), 1.06% (VSS); with the partition's 0.32%, at most 1.47% | rel4 |
+| Top data slew, SS | at most 320 ps | worst 270 ps | rel4 |
+| Top DRC, LVS, equivalence, gate-level simulation | passing | passing, 0 router violations | rel4 |
+| Top cells | 14,000 estimated by the requirements; 21,300 in the corrected plan | 20,677 at synthesis (sign-off count), 25,733 placed | rel4 |
+| Flat timing across the hierarchy | slack at least 0 | setup +1.8 ps, hold +4.7 ps (func; shift +91.3 / +15.4 ps at SS) | rel4 |
+| Core skew across the hierarchy | at most 100 ps | 63.8 ps at FF (`u_part2/wake_delay_q` to `u_fifo.spare_q[17]`), 50.0 ps at SS | rel4 |
+| SLVT share | at most 32% of cells | partition 6.7%, top 4.9%, chip 6.5% | rel4 |
+| Idle power | at most 15% of full load, standard cells | 13.1% at SS (9.6% at TT) | rel4 |
+| Scan shift through every chain | all chains | 4 of 4 in the partition, 19 of 19 at the top | rel4 |
+| Power, workload, TT | estimate | partition 17.3 mW, top 85.8 mW | rel4 |
 | Throughput, block | at most 64 cycles per gate | 64 (bench `workload`) | rel4 (sign-off bench) |
 | Throughput, partition | at most 256 cycles per gate | 256 (bench `workload`) | rel4 (sign-off bench) |
-| RTL line and branch coverage | 90% each | partition 99.3% and 99.3%, top 99.1% and 98.2% | ci-816d890 |
-| Mutants caught | 85% of 30, 70% of 20 in control | partition 28 of 30 and 18 of 20, top 27 of 30 and 15 of 20 | ci-816d890, runs/mutants.rst |
+| RTL line and branch coverage | 90% each | partition 99.3% and 99.3%, top 99.1% and 98.2% | ci-816d890, rel4 |
+| Mutants caught | 85% of 30, 70% of 20 in control | partition 28 of 30 and 18 of 20, top 27 of 30 and 15 of 20 | ci-816d890, rel4, runs/mutants.rst |
 
 ## Open items
 
-- The top is not signed off from a clean checkout (see Status). A whole
-  `make signoff` takes about ten hours on the present machine. Both ECO
-  stages route every net again; keeping the unchanged nets' wires failed in
-  the router (eco-changed-nets-trial, runs/clean_signoff.rst).
 - Partition utilization: 57.2% against 54% within 2 points, after three
-  attempts (`signoff/pending`).
-- `u_dist.table_took_q` has 6.2 ps of port register skew margin at the top
-  (rel3), and core skew on a database after commit ac0c500 has not been
-  measured.
+  attempts (`signoff/pending`); the own check `floorplan_figures` fails on it.
+- A whole `make signoff` takes some ten hours on the present machine, so
+  release 1.0 was built in three sessions on one build folder, not in one
+  run. Both ECO stages route every net again; keeping the unchanged nets'
+  wires failed in the router (eco-changed-nets-trial,
+  runs/clean_signoff.rst).
+- Thin margins in rel4: top setup +1.8 ps at SS (also the flat worst), top
+  hold +4.7 ps at FF; the top's own registers spread over 53.0 ps at FF,
+  3 ps more than the top's 50 ps share of the core skew plan (the whole
+  63.8 ps is within 100 ps).
 - The builds are not exactly repeatable: the same partition files routed to
   183,101 um of wire in rel1 and 183,130 um in rel3.
-- The swap stage's clock step (816d890) has been seen to act on one path only.
+- The swap stage's clock step (816d890) has been seen to act on one path
+  only (rel3's database); rel4's swap stage made no clock-path swap.
 - Design review items K1, K4 (as a structure), K7 and K8 (doc/design_review.rst).
 - Top mutant 110 is caught by a bench run but not counted by the sign-off
   tool; the unreachability of top mutant 9 is argued, not proved
@@ -142,10 +138,10 @@ functional mode's setup exception on the scan inputs) and the withdrawn-shape
 check. In rel4, from an empty `build/` on a 15-core 2.0 GHz machine, the
 partition took 2 hours 43 minutes to GDS and its views; the top reached
 detailed routing 21 minutes later, which took 3 hours 2 minutes to
-0 violations when the run was resumed on its kept build folder; on the
-machine before, rel3 took 1 hour 34 minutes for the partition and about
-three hours for the top, some 5 hours 50 minutes in all. The target exits non-zero while the partition utilization
-row stays open, since its own check fails.
+0 violations, its ECO stage 2.5 hours, and the sign-offs, scan shift and own
+checks 1 hour 43 minutes, some ten hours in all; on the machine before, rel3
+took some 5 hours 50 minutes. The target exits non-zero while the partition
+utilization row stays open, since its own check fails.
 
 The release run is `signoff run signoff/NAME.toml --release` on each level
 after `make signoff`, each with its own `--out`.
@@ -205,7 +201,7 @@ with partitions of 265.14 by 54.81 um (the specification, section Floorplan).
 
 Earlier databases read SIGNOFF PASS only when built in the working tree:
 route-part-h and route-top-n (runs/routing.rst, runs/clock_tree.rst), from RTL
-before commit 1927c35. The clean runs before rel4 (runs/clean_signoff.rst):
+before commit 1927c35. The clean runs (runs/clean_signoff.rst):
 
 - clean-a (commit 0479465): both levels open; the top missed setup by
   140.2 ps, IR and clock limits.
@@ -218,5 +214,5 @@ before commit 1927c35. The clean runs before rel4 (runs/clean_signoff.rst):
 - rel3 (commit ac0c500): partition SIGNOFF PASS, also with `--release`; top
   SIGNOFF FAIL on hold, -0.64 ps on one scan link, which the swap stage's
   clock step of 816d890 takes to +3.01 ps on the same database.
-- rel4 (commit 816d890): partition SIGNOFF PASS, also with `--release`; the
-  top was stopped in detailed routing.
+- rel4 (commit 816d890, release 1.0): SIGNOFF PASS at both levels, also with
+  `--release`, over three sessions on one build folder.
