@@ -980,7 +980,7 @@ plus the macros. Overflow is global routing's, DRC the sign-off deck's markers b
      - 
    * - handoff-rel4
      - both
-     - make handoff on rel4's final databases (commit 816d890), beside the top's sign-off: 18 views in build/handoff/{dpm_part,dpm_top}/, 12 minutes; the top's views come from a database with no sign-off verdict
+     - make handoff on rel4's final databases (commit 816d890), beside the top's sign-off: 18 views in build/handoff/{dpm_part,dpm_top}/, 12 minutes; the top's database had no sign-off verdict then and read SIGNOFF PASS in rel4, third session, with nothing built again; these are the views of release 1.0
      - 
      - 
      - 

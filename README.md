@@ -25,28 +25,31 @@ FIFO in the east. The partition's picture is runs/rel4_dpm_part_routed.png.
 `make signoff JOBS=6` of that commit in a fresh clone from an empty `build/`,
 read SIGNOFF PASS on the partition (29 checks) and on the top (30 checks),
 and `signoff run --release` read SIGNOFF PASS on each level, with
-`"release": true` in both reports (runs/clean_signoff.rst,
-runs/rel4_signoff_excerpt.txt).
+`"release": true` in both reports (runs rel4-part-release and
+rel4-top-release-b; runs/clean_signoff.rst, runs/rel4_signoff_excerpt.txt).
 
 - The run took three sessions on the same clone and build folder (20:22 to
   01:55, 02:38 to 09:10, 09:58 to 11:39): the stage stamps compare the
   content of each stage's inputs, so each restart went on from the last
   saved database, with nothing edited in between. On the present machine a
-  whole `make signoff` takes some ten hours (partition 2 hours 43 minutes,
-  top detailed routing 3 hours 2 minutes, the top's ECO stage 2.5 hours),
+  whole `make signoff` takes some ten hours (rel4: partition 2 hours
+  43 minutes, top detailed routing 3 hours 2 minutes, the top's ECO stage
+  2.5 hours),
   more than one session, so it has not been run from start to end in one.
 - After the sign-offs the same make passed the scan shift through all 4
   partition chains and all 19 top chains, the withdrawn-shape check, and
   every own check but one: `floorplan_figures` fails on partition
   utilization, 57.2% against 54% within 2 points, after three attempts
-  (`signoff/pending`). The target exits non-zero on that check alone.
+  (`signoff/pending`). The target exits non-zero on that check alone
+  (run "rel4 own checks").
 - `make handoff` wrote all 18 views of both levels from rel4's final
   databases into `build/handoff/dpm_part/` and `build/handoff/dpm_top/`
   (handoff-rel4); their GDS, netlists and SPEF are byte-identical to the
   signed-off databases (doc/integration.rst).
 - CI: `.ci/run` passed on a clean clone of 816d890 with an empty HOME
-  (ci-816d890, 9 passed, 30 minutes). The commits after 816d890 change only
-  records and docs.
+  (ci-816d890, 9 passed, 30 minutes) and on one of 66c3bda, the records of
+  release 1.0 (ci-66c3bda, 9 passed, 28 minutes). The commits after 816d890
+  change only records and docs.
 
 ## Targets and results
 
