@@ -156,7 +156,8 @@ All inputs and outputs are registered on the partition's side of the
 boundary.
 Inputs land on the gated clock, except ``smp_wake`` and the ``cfg_`` inputs,
 which land on the ungated clock. Outputs come from flops. A strobe is 1 for
-exactly one cycle per event.
+exactly one cycle per event. Its inputs are specified only as ``dpm_top``
+drives them (Irbis-DPM specification, Latency constants).
 
 .. list-table::
    :header-rows: 1
@@ -177,8 +178,8 @@ exactly one cycle per event.
    * - ``smp_wake``
      - in
      - 1
-     - opens the root clock gate, 1 at least two cycles ahead of every
-       transfer into the partition
+     - opens the root clock gate, 1 at the edge two cycles before every
+       transfer into the partition, and free at every other edge
    * - ``smp_valid``
      - in
      - 1
@@ -353,8 +354,9 @@ dwell's range cell. The ``s_axis_tuser`` of the other beats is ignored. Beat
 * during the map clear of 2048 cycles after a core reset,
 * from a flush decision until all four partitions report the flush done,
 * while zero beats are padded after an early ``s_axis_tlast``,
-* during a commanded map clear, from its start until the clear is done and no
-  clutter update is queued.
+* while a commanded map clear is pending or running, from the edge after the
+  ``CLEAR`` write until the clear is done and every update queued behind it
+  has been written back.
 
 Framing
 -------
@@ -550,7 +552,10 @@ registers live in the ``core_clk`` domain and take their reset values from
 
 Other addresses read 0 and ignore writes. Unused bits read 0. Writes to RO
 registers are ignored, except that any write to a counter clears it whatever
-the data. The counters are 32 bits wide and wrap.
+the data. The counters are 32 bits wide and wrap. Each counter increments
+one edge after its event: the edge that accepts an early ``s_axis_tlast`` or
+beat 255 without it, the flush decision, or the edge that writes or drops the
+first beat of a record.
 
 The status bits are defined as follows:
 
@@ -588,7 +593,8 @@ order. After a core reset the map is cleared during 2048 cycles with
 and for the zero beats padded after an early ``s_axis_tlast``, then holds
 ``s_axis_tready`` low, lets the queued requests finish, clears the
 map in 2048 cycles and serves the requests that arrived meanwhile.
-``s_axis_tready`` returns high once the clear is done and no update is queued.
+``s_axis_tready`` returns high once the clear is done and every update queued
+behind it has been written back.
 An entry reads 0 after a clear until a dwell on its range cell updates it.
 
 Meeting requests
@@ -631,6 +637,10 @@ Irbis-DPM specification, section Verification).
    * - ``SWAP`` while a swap is pending
      - Merged with the pending swap. One copy takes place.
      - ``window``
+   * - ``SWAP`` at the edge that accepts beat 0 while a swap is pending
+     - The pending swap is made for this group, and the new ``SWAP`` stays
+       pending for the next group with ``STATUS[0]`` at 1.
+     - none
    * - ``SWAP`` and ``CLEAR`` in one write
      - Both commands are taken, each by its rule.
      - ``window``
@@ -649,7 +659,10 @@ Irbis-DPM specification, section Verification).
        are applied to the cleared entries.
      - ``map``
    * - Flush due while a clear is pending or running
-     - The flush waits until the clear is done and no update is queued.
+     - The flush waits until the clear is done and every update queued
+       behind it has been written back. It is decided at the edge at which
+       ``s_axis_tready`` would otherwise load 1, so ``s_axis_tready`` stays
+       low.
      - ``registers``
    * - Clutter updates from several partitions in one cycle
      - Served in partition order 0, 1, 2, 3.
@@ -731,7 +744,8 @@ reset.
    * - Registers
      - Settings and counters return to their reset values. A pending
        ``SWAP`` or ``CLEAR`` is dropped. The window tables keep their
-       contents.
+       contents. A ``WINDOW`` write performed before the reset reaches the
+       shadow table, also when its table write falls in the reset.
      - Not affected.
    * - Clutter map
      - Cleared after the release.
@@ -750,7 +764,9 @@ reached the core domain:
 * An access whose request has already passed the request synchronizer is
   still performed, on the first ``core_clk`` edge after ``reg_rst_n`` falls,
   and is not acknowledged. A ``MAP`` read started there completes in the core
-  and latches ``MAP_HI``, and the next access waits until it has returned.
+  and latches ``MAP_HI``, and the next access waits until it has returned
+  and is performed one edge after the read's return at the earliest, four
+  edges after the map controller selects the read.
 * An access whose request has not yet passed the synchronizer is not
   performed before the reset ends.
 

@@ -451,7 +451,8 @@ Clutter map controller
 
 The map controller serves partition updates (``cm_req``), register map reads
 and clears one at a time in arrival order. Requests arriving in the same cycle
-are served in the order partition 0, 1, 2, 3, then the register read. An
+are served in the order partition 0, 1, 2, 3, then the register read, then
+the clear. An
 update takes 5 cycles and a map read takes 2. Because each update is one
 read-modify-write in this order, two gates on one range cell, in one group or
 in consecutive groups, both count.
@@ -498,16 +499,23 @@ a mux on the one-hot copy. This relies on the partition holding them from
 
 After a core reset the controller clears both banks, one address per cycle
 for 2048 cycles, and ``s_axis_tready`` stays low meanwhile. Requests wait
-behind the clear.
+behind the clear. The clear counts as selected at edge ``r - 1`` (``r`` as in
+the Port edges table), so a request waiting behind it is selected at
+``r + 2047``.
 
 A commanded clear (``CTRL.CLEAR``) first waits for a running flush to end and
 for the zero beats padded after an early ``s_axis_tlast``. A ``CLEAR``
 performed at the edge before the one that takes an early ``s_axis_tlast`` also
 waits for the padded beats, and a clear that waits for them starts at the edge
-that deals padded beat 255. Then ``s_axis_tready`` goes low, requests already
-queued are served, the clear runs for 2048 cycles and requests queued
-meanwhile follow it. ``s_axis_tready`` returns high, and flushes may start
-again, once the clear is done and no update is queued.
+that deals padded beat 255. Otherwise a ``CLEAR`` performed at edge ``p``
+starts the clear at ``p + 1``, or at ``e + 136`` when it waits for a flush
+decided at edge ``e``. Its request reaches the map controller one edge after
+the start. ``s_axis_tready`` is low from ``p + 1``, requests already queued are
+served, the clear runs for 2048 cycles and requests queued meanwhile follow it.
+``s_axis_tready`` returns high, and flushes may start again, once the clear is
+done and every update queued behind it has been written back. It loads 1 at
+the later of ``C + 2050`` and ``U + 7``, where ``C`` is the edge that selects
+the clear and ``U`` the edge that selects the last update served behind it.
 
 A flush and the padded beats move the FFT on with the input held. A clear
 started during either would let the next dwells end their write pass while the
@@ -813,8 +821,9 @@ transfer in progress. A held result and a stalled partial dwell are not busy,
 so a partition whose input pauses in the middle of a group closes its gate.
 
 The top raises ``smp_wake[p]`` from the distributor, the map controller and the
-moment unit at least two cycles before any transfer into partition ``p``
-(sample, ``smp_end``, ``smp_flush``, ``res_take``, ``cm_done``). To keep the
+moment unit at the edge two cycles before every transfer into partition ``p``
+(sample, ``smp_end``, ``smp_flush``, ``res_take``, ``cm_done``), and is free to
+raise it at every other edge. To keep the
 path from the ``s_axis_`` pins to one gate, every beat offered on
 ``s_axis_tvalid`` wakes all four partitions, whether or not it is taken. The enable
 register takes it on the next edge, so the root gate is open at the edge that
