@@ -3,7 +3,7 @@ PYTHON ?= python3
 FFT_WIDTH ?= 16
 JOBS ?= 8
 
-.PHONY: all ci cases check-cases model-test bench four-state lint signoff-function signoff early withdrawn
+.PHONY: all ci cases check-cases model-test bench four-state reset-race lint signoff-function signoff early withdrawn
 .PHONY: signoff-part signoff-top scan-shift handoff
 
 all: place-part
@@ -30,6 +30,9 @@ bench:
 
 four-state:
 	bash scripts/four_state.sh
+
+reset-race:
+	bash scripts/reset_race.sh
 
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL --top-module dpm_top -Irtl/common $(wildcard rtl/common/*.sv) $(wildcard rtl/part/*.sv) $(wildcard rtl/top/*.sv) $(wildcard models/*.v)
@@ -69,4 +72,4 @@ signoff:
 	$(MAKE) withdrawn || status=1; \
 	exit $$status
 
-ci: model-test check-cases four-state signoff-function place-part check-floorplan early withdrawn
+ci: model-test check-cases four-state reset-race signoff-function place-part check-floorplan early withdrawn

@@ -701,9 +701,10 @@ Irbis-DPM specification, section Verification).
        applies from the next dwell.
      - ``small``
    * - Register access during a core reset
-     - The access waits and is performed once after the reset ends, on
-       the reset values. A ``MAP`` read then also waits for the map
-       clear.
+     - An access that reaches its perform edge before the core logic
+       enters reset (Resets) is performed then. A later one waits and is
+       performed once after the reset ends, on the reset values. A
+       ``MAP`` read then also waits for the map clear.
      - ``reset_core``
    * - Register reset during an access
      - ``reg_ack`` drops at once. Whether the access is performed is
@@ -754,7 +755,9 @@ reset.
      - Restarts at 0.
      - Not affected.
    * - Access in flight
-     - Waits, and is performed once after the release.
+     - Performed if it reaches its perform edge before the core logic
+       enters reset, at the third ``core_clk`` edge after the assertion.
+       Otherwise it waits and is performed once after the release.
      - ``reg_ack`` low from assertion. Performed as described below.
 
 A register reset cuts the handshake, but not an access that has already
@@ -780,7 +783,8 @@ acknowledge it has not seen.
 
 When both resets are asserted together, both columns apply. A request
 that has passed the synchronizer is then performed only if the first
-``core_clk`` edge after ``reg_rst_n`` falls comes before ``core_rst_n``
-falls, because an access is never performed while the core is in reset. An
+``core_clk`` edge after ``reg_rst_n`` falls comes before the core logic
+enters reset, because an access is never performed while the core is in
+reset. An
 access whose ``reg_req`` rises in the first ``reg_clk`` cycle after a reset
 ends is performed normally, once the synchronizers have released.

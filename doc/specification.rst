@@ -745,19 +745,35 @@ The only signals between the domains are the register handshake and the
 register reset. The request (``reg_clk`` to ``core_clk``) and the acknowledge
 (back) each pass a two-flop synchronizer (``dpm_sync2``). Address, write data
 and read data are held stable by the sending side while the handshake
-qualifies them, so they cross without synchronizers.
+qualifies them, so they cross without synchronizers. The core domain uses the
+address and write data only at the edge that performs the access. The range
+cell of a ``MAP`` read is taken into ``map_cell_q`` at that edge and held
+there until the map controller selects the read, because a register reset can
+drop the request while the read waits, and the register side then loads new
+addresses.
 
 Resets
 ======
 
-``core_rst_n`` and ``reg_rst_n`` are active low. Each is asserted
-asynchronously and released synchronously by a two-flop ``dpm_reset_sync`` in
-its domain. A third ``dpm_reset_sync`` brings ``reg_rst_n`` into the
-``core_clk`` domain for the core-side flops of the register crossing. When
-``scan_mode`` is 1 the synchronizers pass the raw input through. These are the
-only flops with an asynchronous reset. Control, valid and count flops take a
-synchronous reset, and datapath and delay-line flops take none, because no
-valid output depends on their contents after reset.
+``core_rst_n`` and ``reg_rst_n`` are active low, and each passes a two-flop
+``dpm_reset_sync`` in its domain. ``reg_rst_n`` is asserted asynchronously and
+released synchronously. A third ``dpm_reset_sync`` brings it into the
+``core_clk`` domain for the core-side flops of the register crossing.
+
+``core_rst_n`` is sampled by two flops without a reset, so the core logic
+enters reset at the third ``core_clk`` edge after ``core_rst_n`` falls and
+leaves it at edge ``r`` (Port edges). Every synchronous reset of the core
+domain changes just after a clock edge and is timed like data, so all flops
+see it at the same edge. The window tables and the core side of the register
+crossing outlive a core reset, and an asynchronous fall would let the flops
+that perform a write and those that acknowledge it see the reset at
+different edges.
+
+When ``scan_mode`` is 1 the synchronizers pass the raw input through. Their
+asynchronously reset flops and the pin copies below are the only flops with
+an asynchronous reset. Control, valid and count flops take a synchronous
+reset, and datapath and delay-line flops take none, because no valid output
+depends on their contents after reset.
 
 The synchronized core reset reaches each partition through one register stage
 (``part_rst_n_q``) on the ungated ``core_clk`` at the top, so a partition
@@ -768,16 +784,18 @@ Clock gating), so the gated flops see the reset edges.
 ``s_axis_tready``, ``m_axis_tvalid`` and ``reg_ack`` are each the AND of
 their flop and a pin copy of the synchronized reset of their domain, taken
 from extra synchronizer stages beside the pins and released one or two edges
-after the logic's own reset, while the flop is still low. The asynchronous
-assertion forces them low at once, so no transfer completes on an edge at
-which the logic behind the port is in reset.
+after the logic's own reset, while the flop is still low. The pin copies
+are cleared asynchronously by the raw reset, so no transfer completes after
+the reset is asserted, although the core logic enters reset up to three edges
+later.
 
 A core reset alone returns all control, valid and count flops of the core
 domain to their reset values, which empties the FIFO and the output stage and
 restores the settings and counters. The clutter map is cleared in the 2048
 cycles after the release. The window tables keep their contents. The core-side
-flops of the register crossing are not touched, so an access in flight waits
-and is performed once after the reset. A register reset alone resets the front
+flops of the register crossing are not touched. An access performed before
+the core logic enters reset stays performed, and one that reaches the core
+later waits and is performed once after the reset. A register reset alone resets the front
 end and the core-side crossing flops and nothing else. The effect at the ports
 is given in the Irbis-DPM interface document.
 
@@ -1277,6 +1295,13 @@ every run. It starts each run from random flop and memory contents
 so it stays out of the sign-off bench and its mutant runs, which use the
 flattened RTL.
 
+``make reset-race`` (``tests/reset_race``) runs ``dpm_top`` in Icarus with
+the hierarchy kept and drops ``core_rst_n`` 10 ps before the edge that
+performs a ``WINDOW`` write. A zero-delay run has no skew across the reset
+tree, so the bench delays the register port's copy of the core reset by
+30 ps, which stands for a spread across the tree. The write must be
+acknowledged and read back after the reset, with the delay and without it.
+
 Runs
 ----
 
@@ -1302,7 +1327,8 @@ Runs
        running flush
    * - ``window``
      - window table rewrites and swaps while groups stream and at beat 0, a
-       merged swap and ``SWAP`` with ``CLEAR`` in one write
+       merged swap, ``SWAP`` with ``CLEAR`` in one write, and a swap
+       dropped by a core reset while it waits for beat 0
    * - ``map``
      - repeated range cells, map reads against updates, commanded clears
        against queued and arriving updates and against the padded beats of a
@@ -1312,7 +1338,9 @@ Runs
      - core resets in traffic, around register transfers and between the
        beats of a record
    * - ``reset_reg``
-     - register resets in traffic and through register transfers
+     - register resets in traffic and through register transfers, and a
+       ``MAP`` read cut by a register reset while it waits behind a
+       commanded clear and four updates, followed by a ``MAP_HI`` read
    * - ``reset_both``
      - both resets together, from a minimum power-on reset
    * - ``width``

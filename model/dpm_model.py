@@ -164,6 +164,22 @@ class ResetSync:
         return before
 
 
+class SampledResetSync(ResetSync):
+    """Two flops without a reset that sample the raw reset: asserted on the second edge after the first edge
+    that sees it low, and released as ResetSync is."""
+
+    def __init__(self, pulses):
+        super().__init__(pulses)
+        self.first = 0
+        self.second = 0
+
+    def edge(self, time_ps):
+        before = self.second
+        self.second = self.first
+        self.first = 0 if self.raw_low(time_ps) else 1
+        return before
+
+
 class DwellBlock:
     def __init__(self, kind):
         self.kind = kind
@@ -413,7 +429,8 @@ class Model:
         core_pulses += [pulse for pulse in resets if pulse.domain == 0][1:]
         reg_pulses = [ResetPulse(0, pulse.release_ps, 1) for pulse in resets if pulse.domain == 1][:1]
         reg_pulses += [pulse for pulse in resets if pulse.domain == 1][1:]
-        self.core_sync = ResetSync(core_pulses)
+        self.core_sync = SampledResetSync(core_pulses)
+        self.core_pin_sync = ResetSync(core_pulses)
         self.crossing_sync = ResetSync(reg_pulses)
         self.reg_sync = ResetSync(reg_pulses)
 
@@ -615,18 +632,20 @@ class Model:
     def core_edge(self, edge, time_ps):
         timing = self.timing
         core_ok = self.core_sync.edge(time_ps)
+        pin_ok = self.core_pin_sync.edge(time_ps)
         crossing_ok = self.crossing_sync.edge(time_ps)
         part_ok = self.part_rst_q
         self.part_rst_q = core_ok
 
         # bench sample stream
+        # The pin gates close at the fall of the raw reset, up to two edges before the logic enters reset.
         beats = self.stimulus.beats
         valid = self.beat_driven_edge is not None and edge > self.beat_driven_edge
-        accept = valid and self.tready_q and core_ok
+        accept = valid and self.tready_q and core_ok and pin_ok
         beat_word = beats[self.beat_index] if valid else None
 
         # bench output handshake
-        send = bool(self.stage) and core_ok and self.m_ready
+        send = bool(self.stage) and core_ok and pin_ok and self.m_ready
 
         if not core_ok:
             self.reset_top()

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import math
 import os
 import random
 import sys
@@ -482,7 +483,32 @@ def build_window(sc):
     preview, probe = sc.preview(24000)
     sc.write(WINDOW + 32, 0x3333, reg_cycle_at(preview.accepted[-100]), 'write after the merged swap')
     sc.group(cells_of(1, 3300, 8), gap=0)
-    return 24000
+
+    # a swap pending at a core reset is dropped, so the next group keeps the active table
+    preview, probe = sc.preview(32000)
+    start = reg_cycle_at(max(preview.accepted[-1] + 500, core_cycle_at(probe.regs[-1].completed) + 20))
+    kept = [int(65535.0 * (0.5 - 0.5 * math.cos(2.0 * math.pi * (k + 0.5) / 64)) + 0.5) for k in range(64)]
+    sc.load_window(kept, start)
+    preview, probe = sc.preview(32000)
+    resume = core_cycle_at(probe.regs[-1].completed) + 20 - preview.accepted[-1]
+    sc.group(cells_of(2, 3300, 8), gap=resume)
+    preview, probe = sc.preview(32000)
+    for index in range(64):
+        sc.write(WINDOW + index, 1000 + 900 * index, reg_cycle_at(preview.records[-1][2] + 100) if index == 0 else 0,
+                 'table dropped by a core reset')
+    sc.write(CTRL, SWAP, 0, 'swap dropped by a core reset')
+    sc.read(STATUS, note='swap pending before a core reset')
+    preview, probe = sc.preview(32000)
+    _, release_ps = sc.reset(0, model.reg_edge_time(probe.regs[-1].completed + 2) + 1300, 20 * model.CORE_PERIOD_PS)
+    sc.read(STATUS, reg_cycle_at(model.first_core_edge_after(release_ps) + 2048 + 100), note='swap dropped')
+    preview, probe = sc.preview(32000)
+    resume = core_cycle_at(probe.regs[-1].completed) + 20 - preview.accepted[-1]
+    dwells = [signals.tone_dwell(3 + part, 8000, 3000, math.degrees(1.0)) for part in range(4)]
+    sc.group([1, 2, 3, 4], dwells, gap=resume)
+    trial, _ = sc.preview(32000)
+    if [edge for edge, kind in trial.events if kind == 'swap'][-1] >= trial.accepted[-256]:
+        raise RuntimeError('window: the swap before the core reset still applies')
+    return 32000
 
 
 def build_map(sc):
@@ -741,7 +767,36 @@ def build_reset_reg(sc):
     quiet = probe.regs[-1].completed + 12
     assert_ps, release_ps = sc.reset(1, model.reg_edge_time(quiet) + 900)
     sc.read(NOISE_THR, model.first_reg_edge_after(release_ps))
-    return 12000
+
+    # a map read cut by a reset while it waits behind a clear, then MAP_HI. with no gain and no smoothing the
+    # updated entry of the first cell holds its P0 and sets its flag
+    preview, probe = sc.preview(14000)
+    sc.write(CLUTTER_GAIN, 0, reg_cycle_at(max(preview.accepted[-1] + 100, core_cycle_at(probe.regs[-1].completed))))
+    sc.write(SMOOTH, 0)
+    cells = [0x010, 0x021, 0x032, 0x043]
+    preview, probe = sc.preview(14000)
+    resume = core_cycle_at(probe.regs[-1].completed) + 20 - preview.accepted[-1]
+    sc.group(cells, gap=resume)
+    preview, probe = sc.preview(14000)
+    flush = [edge for edge, kind in preview.events if kind == 'flush'][-1]
+    aim_access(sc, lambda cycle: sc.write(CTRL, CLEAR, cycle, 'clear while a flush runs'),
+               list(range(flush + 20, flush + 100)), max(reg_cycle_at(flush), probe.regs[-1].completed + 2), 14000)
+    preview, probe = sc.preview(14000)
+    clear = [edge for edge, kind in preview.events if kind == 'map_clear'][-1]
+    sc.read(MAP + cells[0], reg_cycle_at(clear + 200), note='map read cut by reg reset')
+    preview, probe = sc.preview(14000)
+    performed = probe.regs[-1].performed
+    assert_ps, release_ps = sc.reset(1, model.core_edge_time(performed + 300) + 300)
+    sc.read(MAP_HI, model.first_reg_edge_after(release_ps), note='after a cut map read')
+
+    # the MAP_HI read must put its address on reg_addr before the cut read leaves the queue
+    trial, probe = sc.preview(14000)
+    updates = [edge for edge, kind, source, cell in trial.map_log if kind == 'update' and cell in cells]
+    if len(updates) != 4 or min(updates) < clear + 2048 or performed <= clear:
+        raise RuntimeError('reset_reg: the cut map read does not wait behind the clear and the updates')
+    if core_cycle_at(probe.regs[-1].raised) >= clear + 2048:
+        raise RuntimeError('reset_reg: the MAP_HI read starts after the clear')
+    return 14000
 
 
 def build_reset_both(sc):

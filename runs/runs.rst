@@ -1041,6 +1041,15 @@ plus the macros. Overflow is global routing's, DRC the sign-off deck's markers b
      - 
      - 
      - 
+   * - ci-523769a
+     - both
+     - .ci/run on a clean clone of commit 523769a with an empty HOME (28 minutes, 15:09 to 15:37 on 2026-12-29); 9 passed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records: `first synthesis and width <part_synthesis.rst>`_, `first
 placements <placement.rst>`_, `late dwell tag <dwell_tag.rst>`_, `checks

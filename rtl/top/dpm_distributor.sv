@@ -195,12 +195,6 @@ module dpm_distributor (
     end
   end
 
-  // window tables
-  always_ff @(posedge clk) begin
-    if (win_write) begin
-      shadow_q[win_index] <= win_data;
-    end
-  end
 
   // beat index beside the tables
   // These copies take no reset, so synthesis keeps them apart from beat_base_q, beat_took_q and the
@@ -230,10 +224,30 @@ module dpm_distributor (
   assign table_index    = table_took_q ? table_index_next_q : table_index_q;
   assign table_swap_due = (table_took_q ? table_last_q : table_zero_q) & (swap_pending_q | swap_cmd);
 
-  // The copy repeats in every cycle at beat 0 while a swap is due. The last copy is the one at the
-  // group start, as the swap rule asks, and nothing reads the active table before it.
+  // window tables
+  // The active table takes the shadow one edge after a beat 0 accepted with a swap due, so that only one
+  // flop loads from s_axis_tvalid and a swap that a core reset drops never reaches the table. A table write
+  // that falls at beat 0 with a swap due waits one edge, so the copy still takes the shadow table as it
+  // stood at the accepting edge.
+  logic table_copy_q;
+  logic win_write_late_q;
+  logic table_write;
+
+  assign table_write = (win_write & !table_swap_due) | win_write_late_q;
+
   always_ff @(posedge clk) begin
-    if (table_swap_due) begin
+    table_copy_q     <= table_swap_due & take_real;
+    win_write_late_q <= win_write & table_swap_due;
+  end
+
+  always_ff @(posedge clk) begin
+    if (table_write) begin
+      shadow_q[win_index] <= win_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (table_copy_q) begin
       for (int k = 0; k < 64; k++) begin
         active_q[k] <= shadow_q[k];
       end
@@ -282,13 +296,14 @@ module dpm_distributor (
   // four coefficient candidates, the choice follows in the next stage
   // They load in every cycle, because they are only read after a take, and so s_axis_tvalid does not
   // reach the tables.
+  // Beat 0 with a swap due and beat 1 after it read the shadow table, which the active table takes only
+  // after beat 1 is offered. Beat 1 uses coefficient index 0, as beat 0 does.
   always_ff @(posedge clk) begin
     for (int g = 0; g < 4; g++) begin
-      s1_coef_q[g] <= active_q[{g[1:0], table_index}];
+      s1_coef_q[g] <= table_copy_q ? shadow_q[{g[1:0], 4'd0}] : active_q[{g[1:0], table_index}];
     end
-    // beat 0 with a swap reads the table it is about to copy
     if (table_swap_due) begin
-      s1_coef_q[0] <= shadow_q[0];
+      s1_coef_q[0] <= win_write_late_q & (win_index == 6'd0) ? win_data : shadow_q[0];
     end
   end
 

@@ -160,9 +160,18 @@ module dpm_regs (
   end
 
   // map reads
-  logic       map_wait_q;
-  logic [6:0] map_hi_q;
-  logic       map_return;
+  // The cell is held in the core domain from the edge that performs the read, since the register clock
+  // side loads new addresses once a register reset has dropped the request.
+  logic        map_wait_q;
+  logic [6:0]  map_hi_q;
+  logic        map_return;
+  logic [11:0] map_cell_q;
+
+  always_ff @(posedge clk) begin
+    if (map_read_start) begin
+      map_cell_q <= access_addr[11:0];
+    end
+  end
 
   assign map_return = map_read_done & map_wait_q;
 
@@ -204,7 +213,7 @@ module dpm_regs (
   assign access_rdata     = map_wait_q ? map_read_data[31:0] : read_value;
   assign access_busy      = map_wait_q;
   assign map_read_req     = map_read_start;
-  assign map_read_cell    = access_addr[11:0];
+  assign map_read_cell    = map_cell_q;
   assign win_write        = win_write_q;
   assign win_index        = win_index_q;
   assign win_data         = win_data_q;

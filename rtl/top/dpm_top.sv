@@ -42,8 +42,11 @@ module dpm_top (
   logic       crossing_rst_n;
 
   // one reset copy for the s_axis_ pins and one for the m_axis_ pins
+  // The core reset is sampled, since the window tables and the core side of the register crossing outlive
+  // it and must see it at the same edge as the logic that it resets.
   dpm_reset_sync #(
-    .PINS (2)
+    .PINS    (2),
+    .SAMPLED (1'b1)
   ) u_core_rst_sync (
     .clk       (core_clk),
     .arst_n    (core_rst_n),

@@ -138,13 +138,32 @@ def test_core_reset_holds_an_access_until_it_ends():
     probe = model.Model(sc.stimulus, WIDTH).run(1500)
     assert probe.warnings == []
     performed = sc.stimulus.regs[-1].performed
-    start, end = sc.reset(0, model.core_edge_time(performed - 2) + 300)
+    # the logic enters reset at the third edge after the fall, one edge before the read's perform edge
+    start, end = sc.reset(0, model.core_edge_time(performed - 4) + 300)
     for access in sc.stimulus.regs:
         access.performed = -1
     simulate(sc, 1500)
     read = sc.stimulus.regs[-1]
     assert model.core_edge_time(read.performed) > end
     assert read.rdata == 0x40
+
+
+def test_access_ahead_of_the_core_logic_reset_is_performed():
+    sc = gen_cases.Scenario('test', 1, WIDTH)
+    sc.power_on()
+    sc.write(gen_cases.CLUTTER_GAIN, 0x33)
+    sc.read(gen_cases.CLUTTER_GAIN, 100)
+    probe = model.Model(sc.stimulus, WIDTH).run(1500)
+    assert probe.warnings == []
+    performed = sc.stimulus.regs[-1].performed
+    # the logic enters reset at the third edge after the fall, one edge after the read's perform edge
+    sc.reset(0, model.core_edge_time(performed - 2) + 300)
+    for access in sc.stimulus.regs:
+        access.performed = -1
+    simulate(sc, 1500)
+    read = sc.stimulus.regs[-1]
+    assert read.performed == performed
+    assert read.rdata == 0x33
 
 
 def test_register_reset_cuts_an_access_before_the_core_sees_it():
