@@ -109,7 +109,7 @@ set coefficients {u_dist.shadow_q* u_dist.active_q* u_dist.s1_coef_q* u_dist.s2_
 set table_right [expr {[lindex $die_size 0] - $core_margin - 1.0}]
 set placement_seeds [list \
   [dict create members {u_dist.* tready_q* swap_pending* frame_error* flush_running* flush_event* clear_start* \
-    part_rst_n_q* map_hold*} exclude [concat $coefficients u_dist.table_took_q* u_dist.table_copy_q*] density 0.3 \
+    part_rst_n_q* map_hold*} exclude [concat $coefficients u_dist.table_took_q*] density 0.3 \
     area [list $column_left [expr {$middle - 16}] $column_right [expr {$middle + 16}]]] \
   [dict create members $coefficients exclude {} density 0.18 \
     area [list $map_left $map_top $table_right [expr {$map_top + 67}]]]]
@@ -127,13 +127,11 @@ set placement_seeds [list \
 #   - seeded beside the pins, with the table indices kept ready, the input path read +78 ps and the clock
 #     gate enable +1.7 ps.
 # It is anchored in the middle channel of the stack, 15% of the way across, where the input path spends about
-# 40 ps of its margin and the clock gate enable gains it. The copy flag of the active table
-# (u_dist.table_copy_q) loads the take at beat 0 and enables the table's clock gates, so it stands beside it.
+# 40 ps of its margin and the clock gate enable gains it.
 set take_copy_x [expr {$core_margin + $distributor_width + 0.15 * $partition_width}]
 set take_copy_y $middle
 set placement_anchors [list \
   u_dist.table_took_q* $take_copy_x $take_copy_y \
-  u_dist.table_copy_q* $take_copy_x [expr {$take_copy_y + 1.08}] \
   u_core_rst_sync.meta_q* 4.0 $middle \
   u_core_rst_sync.sync_q* 4.0 $middle \
   {u_core_rst_sync.pin_q\\\[0\\\]*} 4.0 $middle \

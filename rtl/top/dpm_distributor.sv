@@ -226,9 +226,10 @@ module dpm_distributor (
 
   // window tables
   // The active table takes the shadow one edge after a beat 0 accepted with a swap due, so that only one
-  // flop loads from s_axis_tvalid and a swap that a core reset drops never reaches the table. A table write
-  // that falls at beat 0 with a swap due waits one edge, so the copy still takes the shadow table as it
-  // stood at the accepting edge.
+  // flop loads from s_axis_tvalid and a swap that a core reset drops never reaches the table. That flop
+  // takes the distributor's own group start, which the table copies of the beat index equal, so it stands
+  // by the pins. A table write that falls at beat 0 with a swap due waits one edge, so the copy still takes
+  // the shadow table as it stood at the accepting edge.
   logic table_copy_q;
   logic win_write_late_q;
   logic table_write;
@@ -236,7 +237,7 @@ module dpm_distributor (
   assign table_write = (win_write & !table_swap_due) | win_write_late_q;
 
   always_ff @(posedge clk) begin
-    table_copy_q     <= table_swap_due & take_real;
+    table_copy_q     <= group_start & (swap_pending_q | swap_cmd);
     win_write_late_q <= win_write & table_swap_due;
   end
 
