@@ -767,7 +767,8 @@ domain changes just after a clock edge and is timed like data, so all flops
 see it at the same edge. The window tables and the core side of the register
 crossing outlive a core reset, and an asynchronous fall would let the flops
 that perform a write and those that acknowledge it see the reset at
-different edges.
+different edges. The pin copies of the core reset come from a second,
+asynchronously cleared two-flop chain in the same synchronizer.
 
 When ``scan_mode`` is 1 the synchronizers pass the raw input through. Their
 asynchronously reset flops and the pin copies below are the only flops with
