@@ -290,6 +290,22 @@ produce), serves nothing after partition 1's request with the mutant. This
 argument rests on the dealing order and the twelve runs, and it is not
 proved.
 
+Top draw after the reset mends
+==============================
+
+The RTL change of commits ea185ea to cd6d744 (runs/reset_mends.rst) added flops
+and logic to the distributor, the register block and the core reset
+synchronizer. The same command on commit cd6d744 drew the same survivors at
+the same numbers::
+
+   PASS  mutants      2 of 2 items passed
+   all 90 % (at least 85), 27 of 30 caught (1 others proved equivalent)
+   control 80 % (at least 70), 16 of 20 caught (1 others proved equivalent)
+
+The survivors are 9, 17, 23 (all) and 94, 99, 101, 102 (control), as in the
+draw after the take copy change. Mutant 110 was not drawn, so the tool still
+has not counted it.
+
 Not checked
 ===========
 
