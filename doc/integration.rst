@@ -143,8 +143,10 @@ resets must be asserted at power-on.
        record sequence number restarts at 0. The clutter map is cleared in
        the 2048 cycles after the release, with ``s_axis_tready`` low. The
        window tables and the core-side flops of the register crossing are
-       not touched, so an access in flight waits and is performed once
-       after the release.
+       not touched. An access that reaches its perform edge before the core
+       logic enters reset, at the third ``core_clk`` edge after the
+       assertion, is performed then, and a later one waits and is performed
+       once after the release.
    * - ``reg_rst_n``
      - 4 ``reg_clk`` cycles
      - The ``reg_clk`` front end of the register port and the core-side
