@@ -22,7 +22,7 @@ dpm_top,bench_partition_cycles_per_gate,256
 dpm_top,cell_area_um2,3951.97
 dpm_top,core_area_um2,83841.6
 dpm_top,die_area_um2,86421.6
-dpm_top,excepted_endpoints,1173
+dpm_top,excepted_endpoints,1176
 dpm_top,exceptions,17
 dpm_top,hold_slack_ns,0.004038
 dpm_top,max_delays_ns,0.909
