@@ -2,6 +2,95 @@
 make signoff from a clean checkout
 =====================================
 
+rel5
+----
+
+Result: SIGNOFF PASS on the partition in the make, and on the top in a
+second whole sign-off run on the same final database after the record
+renewal; SIGNOFF PASS with ``--release`` at both levels; every own check,
+the scan shift through all 4 + 19 chains and the withdrawn-shape check pass
+except ``floorplan_figures`` (partition utilization 57.2%, pending). The RTL
+is that of the three mends after release 1.0 (commits ea185ea, 8bbff6a and
+cd6d744, runs/reset_mends.rst).
+
+``make signoff JOBS=6`` ran on commit da5255a in the working clone from an
+empty ``build/``, on the pinned thread counts, on a machine with 15 cores.
+The partition's stages started at 03:31 and its make ended at 04:56
+(1 hour 25 minutes to GDS and its views; detailed routing 31 minutes, the
+ECO stage 30 minutes). The partition's ECO stage::
+
+   figure                   before          after
+   setup (ps)                 1.14          14.82
+   hold (ps)                -13.96           6.74
+   clock slew (ps)           149.7           64.9
+   pins over                    25              1
+   cells                     49700          49888
+   4 clock buffers, 0 router violations, 30 minutes
+
+``make signoff JOBS=6`` then went on from the partition's saved databases
+(04:56): top synthesis (20,826 cells, the sign-off count), placement at
+05:02, the tree at 05:07, global routing at 05:11 with no overflow. Top
+detailed routing took 64 minutes (910% CPU, 16.2 GB peak) and went 15,521,
+4,679, 2,518, 116, 30, 22, 21, 21 and 0 violations. The top's ECO and swap
+stages::
+
+   before: setup -20.18 ps, hold -23.34 ps, TNS -79.03 ps, clock-pin slew 63.8 ps (11 pins over 60 ps)
+   clock balance: 121 buffers at 117 tree cells, leaf nets computed at 676.0 to 692.4 ps
+   ECO round 1: 3 clock buffers, 487 new, 15 resized and 0 moved cells, 26853 nets to route
+   after: setup 12.43 ps, hold -12.88 ps, TNS 0.00 ps, clock-pin slew 50.4 ps (0 pins over 60 ps)
+   0 router violations after the last round, 60 minutes
+   swap: 25 swaps to a slower flavour (3 of them balance buffers on a launch clock's path)
+   after swap: setup 12.43 ps, hold 3.07 ps
+
+The final stage ended at 07:19. The sign-offs read::
+
+   SIGNOFF PASS dpm_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   FAIL  record       18 of 19 items passed, 0 s
+           fail excepted_endpoints: 1176, recorded as 1173 (within 0.02)
+   SIGNOFF FAIL dpm_top (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+
+The top's one failing item is the count of endpoints under a timing
+exception, which the record holds exactly: the mends added synchronizer and
+copy flops whose paths the existing exceptions cover (1,173 to 1,176). Every
+other top check passed in the make, timing and layout included. The make
+went on with the scan shift, the own checks and the withdrawn-shape check
+(runs/own_checks.rst) and exited 2 at 08:08: on the top's record and on
+``floorplan_figures``.
+
+On the same final databases, with nothing built again:
+
+- rel5-record: ``signoff run signoff/dpm_top.toml --only exceptions,record
+  --record -j 4 --out build/signoff/record_top`` wrote the three exception
+  figures into runs/signoff.csv (excepted endpoints 1,176).
+- rel5-top-b: ``signoff run signoff/dpm_top.toml -j 10 --out
+  build/signoff/dpm_top_b`` (08:26 to 08:48) read ``SIGNOFF PASS dpm_top:
+  30 passed; not applicable: frozen, antenna, rebuilt, faults``, with the
+  same figures as the make's run.
+- rel5-part-release and rel5-top-release: ``signoff run --release -j 7`` on
+  each level (build/signoff/rel_part, ended 09:02; build/signoff/rel_top,
+  ended 09:20) read SIGNOFF PASS, 29 and 30 checks, with ``"release": true``
+  in both reports.
+
+Figures, from the reports of the partition's sign-off in the make and of
+rel5-top-b::
+
+   partition setup/func/SS | 0.014822 ns, u_mask_sum.decide_data_q[1]$_DFF_P_/QN to u_mask_sum.sum_hh_q[39]$_SDFFE_PP0P_/D
+   partition hold/func/FF  | 0.007867 ns, u_mask_sum.sum_re_q[34]$_SDFFE_PP0P_/QN to res_sum_re[34]$_DFF_P_/D
+   partition port skew 13.2 ps at SS, 16.0 ps at FF; clock-pin slew 46.8 ps at TT; clock skew 33.3 ps at 396.7 ps
+   partition IR 0.31% / 0.32%; 49,886 placed cells, 7,353.0 um2, 181,724 um of wire, 17.29 mW
+   top setup/func/SS | 0.012432 ns, u_dist.table_took_q$_DFF_P_/QN to u_dist.s1_coef_q[0][14]$_DFF_P_/D
+   top hold/func/FF  | 0.003073 ns, u_dist.shadow_q[10][14]$_DFF_P_/QN to u_dist.active_q[10][14]$_DFF_P_/D
+   top port skew 21.9 ps at SS, 15.6 ps at FF; clock-pin slew 48.8 ps at TT; clock skew 56.0 ps at 647.2 ps
+   top IR 1.15% / 1.06%; worst data slew 297 ps at SS; 25,621 placed cells, 331,338 um of wire, 86.0 mW
+   top coverage 99.08% lines, 98.01% branches; mutants 27 of 30, control 15 of 20
+
+The top's worst hold path is the window table copy from the shadow to the
+active table, which since the first mend is made one edge after the edge that
+accepts beat 0 with a swap due; at +3.1 ps it is the thinnest margin of the
+build. The lines are kept in
+runs/rel5_signoff_excerpt.txt. ``make handoff`` on these databases is run
+handoff-rel5 (runs/runs.rst).
+
 rel4
 ----
 

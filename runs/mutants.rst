@@ -306,6 +306,21 @@ The survivors are 9, 17, 23 (all) and 94, 99, 101, 102 (control), as in the
 draw after the take copy change. Mutant 110 was not drawn, so the tool still
 has not counted it.
 
+rel5's top sign-off on commit da5255a, whose RTL is that of cd6d744, drew the
+same mutants and read control 15 of 20: mutant 97 (the flush terms of
+``u_part0.u_dwell.busy``) was not proved equivalent in that run and stands as
+a survivor, as in the second run after the take copy change::
+
+   PASS  mutants      2 of 2 items passed, 1460 s
+   all 90 % (at least 85), 27 of 30 caught (1 others proved equivalent)
+   control 75 % (at least 70), 15 of 20 caught (0 others proved equivalent)
+   survivors 9, 17, 23 (all) and 94, 97, 99, 101, 102 (control)
+
+rel5-top-b and rel5-top-release, on the same database, read the same two
+lines and the same survivors (runs/rel5_signoff_excerpt.txt). Mutant 97 is
+the first draw's top 99 under "Survivors that cannot reach the ports" above;
+no bench test catches it.
+
 Not checked
 ===========
 

@@ -499,3 +499,30 @@ to 736.3 ps at ``u_part1/dwell_threshold[34]``). At FF each partition's
 registers spread over 33.5 to 33.6 ps and the top's own over 53.0 ps
 (426.7 to 479.7 ps), 3 ps more than the top's 50 ps share of the plan. The
 lines are kept in ``rel4_signoff_excerpt.txt``.
+
+rel5
+----
+
+``make signoff JOBS=6`` of commit da5255a from an empty ``build/`` (rel5,
+runs/clean_signoff.rst) ran the scan shift, the own checks and the
+withdrawn-shape check on its own final views of both levels, after the
+partition's SIGNOFF PASS and the top's sign-off (which failed ``record``
+alone in that make, and passed in rel5-top-b on the same database)::
+
+   scan_shift: PASS 4 chains
+   scan_shift: PASS 19 chains
+   flat_timing: PASS worst setup 12.4 ps (func_SS), worst hold 3.1 ps (func_FF)
+   core_skew: PASS skew 60.2 ps at SS, latency 667.3 ps at u_moment.zdr_q[12]$_DFF_P_/CLK to 727.5 ps at u_map.product_sum_q[10]$_DFF_P_/CLK, mean 700.2 ps (limit 100 ps)
+   floorplan_figures: FAIL partition utilization 57.2% (target 54 +-2), widest channel 11.50 um u_part1 to u_map.u_map_ram0.u_macro (limit 12 um)
+   slvt_share: PASS dpm_part 6.7%, dpm_top 9.3%, chip 7.0% (limit 32%)
+   idle_power: PASS idle 10.200 mW of sustained 75.929 mW at SS, 13.4% (TT 9.8%, limit 15%)
+   scan_input_proof: PASS the scan inputs reach only SI pins of scan flops whose SE follows scan_en, and those flops' next state with SE low does not depend on SI
+
+Flat setup in shift is +55.4 ps at SS, and flat hold +12.3 ps at SS in both
+modes. The worst flat paths are the top's own, the same as at the top's
+sign-off (setup ``u_dist.table_took_q`` to ``u_dist.s1_coef_q[0][14]``, hold
+``u_dist.shadow_q[10][14]`` to ``u_dist.active_q[10][14]``). Core skew at FF
+is 46.9 ps. At SS each partition's registers spread over 35.0 ps and the
+top's own over 60.2 ps (667.3 to 727.5 ps), 10.2 ps more than the top's
+50 ps share of the plan; the whole 60.2 ps is within the 100 ps limit. The
+lines are kept in ``rel5_signoff_excerpt.txt``.

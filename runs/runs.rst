@@ -1050,6 +1050,105 @@ plus the macros. Overflow is global routing's, DRC the sign-off deck's markers b
      - 
      - 
      - 
+   * - ci-da5255a
+     - both
+     - .ci/run on a clean clone of commit da5255a (the reset mends) with an empty HOME, niced beside the partition's flow (22 minutes); 10 passed, the core reset race among them
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - reset-mend trials
+     - dpm_top
+     - top flow on the partition's placed views (ABSTRACT_SOURCE=3_place) in scratch clones during the reset mends: copy flag beside the take copy, placement -21.44 ps at SS; copy flag from the group start, placement +10.04 ps; clock tree on those views failed (6,325 ps partition insertion, RSZ-0060); crossings on the floorplan netlist failed reset/core_rst_n with the pin copies fed from the sampled pair and passed with their own chain (runs/reset_mends.rst); not results of the design
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - function-cd6d744
+     - dpm_top
+     - signoff run --only lock,design,bench,coverage,mutants -j 3 on commit cd6d744: PASS; lines 99.08%, branches 98.01%; mutants 27 of 30, 16 of 20 in control (1 proved equivalent)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - rel5
+     - dpm_part
+     - make signoff JOBS=6 of commit da5255a (the reset mends) from an empty build/ in the working clone, partition stages 03:31 to 04:56: detailed routing 31 minutes, ECO 30 minutes (setup +1.14 to +14.82 ps, hold -13.96 to +6.74 ps, 4 clock buffers); sign-off SIGNOFF PASS, 29 checks (setup +14.8 ps, hold +7.9 ps, port skew 13.2/16.0 ps, clock-pin slew 46.8 ps, clock skew 33.3 ps at 396.7 ps, IR 0.31/0.32%, 49,886 cells, 17.3 mW)
+     - +14.8
+     - 0
+     - +7.9
+     - 
+     - 0
+     - 7,353.0
+   * - rel5
+     - dpm_top
+     - the same make, 04:56 to 08:08: synthesis 20,826 cells, global route without overflow at 05:11, detailed routing 64 minutes to 0 violations, ECO 60 minutes (setup -20.18 to +12.43 ps, hold -23.34 to -12.88 ps, 121 balance buffers, 487 new cells), swap stage 25 swaps to hold +3.07 ps; sign-off: 29 checks pass, record fails (excepted endpoints 1,176 against the recorded 1,173): SIGNOFF FAIL; make exits 2 on record and floorplan_figures (runs/clean_signoff.rst)
+     - +12.4
+     - 0
+     - +3.1
+     - 0
+     - 0
+     - 3,923.8
+   * - rel5 own checks
+     - both
+     - the same make after the sign-offs: scan shift 4 of 4 and 19 of 19 chains; flat timing setup +12.4 ps, hold +3.1 ps (shift +55.4/+12.3 ps at SS); core skew 60.2 ps at SS (46.9 ps at FF; top registers 60.2 ps); SLVT 6.7%, 9.3%, chip 7.0%; idle power 13.4% at SS (9.8% at TT); scan input proof and withdrawn-shape check pass; floorplan_figures fails (partition utilization 57.2%)
+     - +12.4
+     - 0
+     - +3.1
+     - 
+     - 
+     - 
+   * - rel5-record
+     - dpm_top
+     - signoff run --only exceptions,record --record -j 4 on rel5's top: wrote exceptions 17, excepted endpoints 1,176 and max delays 0.909 ns into runs/signoff.csv
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - rel5-top-b
+     - dpm_top
+     - signoff run -j 10 on rel5's top after rel5-record (08:26 to 08:48): SIGNOFF PASS, 30 checks, record 19 of 19, the same figures as rel5 (coverage 99.08/98.01%, mutants 27 of 30 and 15 of 20)
+     - +12.4
+     - 0
+     - +3.1
+     - 
+     - 0
+     - 3,923.8
+   * - rel5-part-release
+     - dpm_part
+     - signoff run --release -j 7 on rel5's partition (ended 09:02): SIGNOFF PASS, 29 checks, release true
+     - +14.8
+     - 0
+     - +7.9
+     - 
+     - 0
+     - 7,353.0
+   * - rel5-top-release
+     - dpm_top
+     - signoff run --release -j 7 on rel5's top after rel5-record (ended 09:20): SIGNOFF PASS, 30 checks, release true
+     - +12.4
+     - 0
+     - +3.1
+     - 
+     - 0
+     - 3,923.8
+   * - handoff-rel5
+     - both
+     - make handoff on rel5's final databases (commit da5255a), 15:27 to 15:29 on 2026-12-30 (110 s): 18 views in build/handoff/{dpm_part,dpm_top}/, one timing view a corner in a session of its own; GDS, netlist and SPEF byte-identical to the signed-off final databases; SHA-256 prefixes in doc/integration.rst
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records: `first synthesis and width <part_synthesis.rst>`_, `first
 placements <placement.rst>`_, `late dwell tag <dwell_tag.rst>`_, `checks
@@ -1058,11 +1157,12 @@ seen to fail <check_faults.rst>`_, `mutant survivors <mutants.rst>`_,
 placement checks <top_floorplan.rst>`_, `clock trees, routing and GDS
 <routing.rst>`_, `clock trees across levels <clock_tree.rst>`_, `own checks <own_checks.rst>`_, `ECO on the routed
 partition <eco_part.rst>`_, `make signoff from a clean checkout
-<clean_signoff.rst>`_, `take copy and early wake at the top <take_copy.rst>`_.
+<clean_signoff.rst>`_, `take copy and early wake at the top <take_copy.rst>`_,
+`swap, map read and core reset mends <reset_mends.rst>`_.
 
 ``signoff.csv`` is written by ``signoff run signoff/NAME.toml --record``: the
 partition's rows by route-part-h (``--only size,placement,slack,clocks,power,routing,ir,electrical --record``), the top's by route-top-m (``--only
-size,placement,slack,power,routing,exceptions,clocks,ir,electrical --record``; the other rows are clean-a's), except the top's cell area, setup and hold slack, which take-f renewed (``--only placement,slack,record --record``) after the RTL change of commit 1927c35. The pictures are drawn by ``scripts/layout_picture.py``
+size,placement,slack,power,routing,exceptions,clocks,ir,electrical --record``; the other rows are clean-a's), except the top's cell area, setup and hold slack, which take-f renewed (``--only placement,slack,record --record``) after the RTL change of commit 1927c35, and the top's three exception rows, which rel5-record renewed (``--only exceptions,record --record``) after the reset mends. The pictures are drawn by ``scripts/layout_picture.py``
 from the final DEF, with the command of ``make pictures-routed``: the
 partition of route-part-h and the top of route-top-n (drawn 600 pixels wide);
-``rel4_dpm_part_routed.png`` and ``rel4_dpm_top_routed.png`` are rel4's partition and top (both 600 pixels wide; the top drawn with ``scripts/layout_picture.py`` directly on the top's final DEF, with the layers and LEF files of ``make pictures-routed``), ``clean_b_dpm_part_routed.png`` and ``clean_b_dpm_top_routed.png`` are clean-b's and ``take_f_dpm_top_routed.png`` is take-f's, drawn the same way.
+``rel5_dpm_part_routed.png`` and ``rel5_dpm_top_routed.png`` are rel5's, drawn as rel4's; ``rel4_dpm_part_routed.png`` and ``rel4_dpm_top_routed.png`` are rel4's partition and top (both 600 pixels wide; the top drawn with ``scripts/layout_picture.py`` directly on the top's final DEF, with the layers and LEF files of ``make pictures-routed``), ``clean_b_dpm_part_routed.png`` and ``clean_b_dpm_top_routed.png`` are clean-b's and ``take_f_dpm_top_routed.png`` is take-f's, drawn the same way.
