@@ -11,9 +11,13 @@ Irbis-DPM interface document, and the memories in the Irbis-DPM memory map.
 
 Release 1.0 is commit 816d890. Both levels are signed off from a clean
 checkout of it (run rel4: SIGNOFF PASS on each level, also with
-``--release``). Figures below that were measured name the run that produced
-them (see the run log); those of rel1b and rel3 were read during the runs,
-whose reports were lost. Figures that involve the SRAMs rest on
+``--release``). The present RTL adds three mends at the top (window table
+swap at a core reset, ``MAP`` read cell, sampled core reset); its build from
+an empty build folder is run rel5 (commit da5255a): SIGNOFF PASS on the
+partition, and on the top once its record of excepted endpoints was renewed,
+also with ``--release`` at both levels. Figures below that were measured name
+the run that produced them (see the run log); those of rel1b and rel3 were
+read during the runs, whose reports were lost. Figures that involve the SRAMs rest on
 their typical-only timing views and on assumed macro power, so they are
 estimates.
 
@@ -58,18 +62,18 @@ stand below, with the counts of the runs that the views come from.
    * - ``dpm_part``, each
      - 27,000
      - 46,500 (``FFT_WIDTH`` 16)
-     - 46,492 (rel4)
-     - 49,880 (rel4)
+     - 46,492 (rel5)
+     - 49,886 (rel5)
    * - ``dpm_top`` logic
      - 14,000
      - 21,300
-     - 20,684 (rel4, the flow's count)
-     - 25,733 (rel4)
+     - 20,833 (rel5, the flow's count)
+     - 25,621 (rel5)
    * - Block
      - 122,000
      - 207,300
-     - 206,652
-     - 225,253
+     - 206,801
+     - 225,165
 
 Clocks
 ======
@@ -87,13 +91,13 @@ Clocks
      - 909 ps (1.1 GHz)
      - 10 ns
      - west edge, M4, mid-height
-     - 657.5 ps (rel4), and 396.7 ps after the ``dpm_part`` pin
-       (rel4)
+     - 647.2 ps (rel5), and 396.7 ps after the ``dpm_part`` pin
+       (rel5)
    * - ``reg_clk``
      - 5 ns (200 MHz)
      - 10 ns
      - north edge, M5
-     - 161.6 ps (rel4)
+     - 161.3 ps (rel5)
 
 The two clocks are asynchronous and may come from unrelated sources. The only
 paths between them are the register port handshake, whose request and
@@ -109,12 +113,12 @@ Each partition has one root gate at its ``core_clk`` pin, and the top gates
 its moment unit, formatter and FIFO together from one gate.
 
 The ``core_clk`` skew across the hierarchy is specified at 100 ps, measured
-flat over every register of the top and the four partitions. On rel4 it
-reads 63.8 ps at FF (415.8 ps at ``u_part2/wake_delay_q`` to 479.7 ps at
-``u_fifo.spare_q[17]``) and 50.0 ps at SS. Inside a partition the skew is
-31.9 ps at 396.7 ps of latency (rel4's partition sign-off), against the 50 ps
-planned for it; the top's own registers spread over 53.0 ps at FF, 3 ps more
-than the top's 50 ps share.
+flat over every register of the top and the four partitions. On rel5 it
+reads 60.2 ps at SS (667.3 ps at ``u_moment.zdr_q[12]`` to 727.5 ps at
+``u_map.product_sum_q[10]``) and 46.9 ps at FF. Inside a partition the skew
+is 33.3 ps at 396.7 ps of latency (rel5's partition sign-off), against the
+50 ps planned for it; the top's own registers spread over 60.2 ps at SS,
+10.2 ps more than the top's 50 ps share.
 
 Resets
 ======
@@ -192,18 +196,18 @@ between them.
    * - ``dpm_part``
      - 0.6% (3.8 mV)
      - 0.32% (2.21 mV) on ``VSS``, 0.31% (2.17 mV) on ``VDD``
-     - rel4
+     - rel5
    * - ``dpm_top``
      - 1.4% (8.8 mV)
      - 1.15% (8.06 mV) on ``VDD``, 1.06% (7.42 mV) on ``VSS``
-     - rel4
+     - rel5
 
 Both levels meet their shares, and the two drops add to at most 1.47% on
 ``VDD`` against the 2% limit. The analysis assumes 1.0 mW for each spectra
 macro, 0.6 mW for each ``fakeram7_2048x39`` and 0.8 mW for the FIFO macro,
 and takes each partition at the power of its own run (17.3 mW on the
-workload at TT, rel4). The sign-off power of the block is 85.8 mW on the
-workload at TT (rel4), an estimate.
+workload at TT, rel5). The sign-off power of the block is 86.0 mW on the
+workload at TT (rel5), an estimate.
 
 Port timing
 ===========
@@ -285,8 +289,8 @@ land on the ungated clock.
 
 The port registers must clock within 45.5 ps of their mean arrival. In the
 routed views all of them lie inside it: at the top the worst is
-``u_dist.table_took_q``, 32.5 ps late at SS (rel4), and in the partition
-``cfg_noise_thr_q[6]``, 14.6 ps late at SS (rel4).
+``m_axis_tdata[48]``, 21.9 ps early at SS (rel5), and in the partition
+``cfg_noise_thr_q[6]``, 13.2 ps late at SS (rel5).
 
 Pins
 ====
@@ -399,7 +403,8 @@ is 1. Capture (``scan_mode`` 1, ``scan_en`` 0) is not a timed mode.
 No chain mixes the two clocks. An inverting chain returns the complement of
 what was shifted in. The partition on its own has ``scan_in[3:0]`` and
 ``scan_out[3:0]`` with the four chains above. The scan shift simulation
-passes through all 19 chains of route-top-i and the four of route-part-e, and again on rel1b and on rel4 (release 1.0).
+passes through all 19 chains of route-top-i and the four of route-part-e, and
+again on rel1b, on rel4 (release 1.0) and on rel5.
 
 Start-up sequence
 =================
@@ -435,7 +440,7 @@ the last sample the partitions have no work left and their root clock gates
 close. Only the moment unit and the FIFO keep running, until the last records
 have been sent. Over cycles 256 to 512 after the last valid sample the
 standard-cell power must be at most 15% of the sustained workload's. It is
-13.1% at SS and 9.6% at TT (rel4).
+13.4% at SS and 9.8% at TT (rel5).
 
 If the stream pauses inside a group, no flush takes place. The partial dwells
 wait in the partitions with their clocks gated, and the records of the group
@@ -561,6 +566,52 @@ the ports that reach a macro or the partition is written to
 
 The GDS of each level holds the SRAMs as empty cells of the macro's name, and
 the chip merges their layout. The top's GDS contains the partition's layout.
+
+rel5 views
+----------
+
+``make handoff`` on rel5's final databases (commit da5255a, run handoff-rel5)
+wrote these 18 files, one timing view a corner in a session of its own. The
+GDS, netlist and SPEF of each level are byte-identical to the final databases
+that were signed off (rel5 for the partition, rel5-top-b and rel5-top-release
+for the top). The LEF of both levels and the partition's shift SDC are the
+same files as release 1.0's. The first 16 digits of each file's SHA-256
+identify it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Path
+     - ``dpm_part``
+     - ``dpm_top``
+   * - ``build/handoff/LEVEL/LEVEL.gds``
+     - b5556e942b3b5141
+     - acba04f7562f74c3
+   * - ``build/handoff/LEVEL/LEVEL.lef``
+     - 967e8abdb147fd8b
+     - defb188f86404f40
+   * - ``build/handoff/LEVEL/LEVEL.v``
+     - 5cf8b4b2abc1d701
+     - 3d31e0d914710211
+   * - ``build/handoff/LEVEL/LEVEL.spef``
+     - 9283fb7f3c6c9030
+     - 91cc16fb19d08037
+   * - ``build/handoff/LEVEL/LEVEL_slow.lib``
+     - e62a4400d0b49c31
+     - d04a23b9680c2ace
+   * - ``build/handoff/LEVEL/LEVEL_typical.lib``
+     - 598111211e74b536
+     - 8fb6b711eafa66b9
+   * - ``build/handoff/LEVEL/LEVEL_fast.lib``
+     - 597c53b7efd3b548
+     - 3469b5b2e8130f0c
+   * - ``build/handoff/LEVEL/LEVEL_func.sdc``
+     - 2ab0ee9dbf313ec4
+     - deca3d7968c5cfc3
+   * - ``build/handoff/LEVEL/LEVEL_shift.sdc``
+     - 8e14a506e8b365a5
+     - edea154a4ff29e4b
 
 Release 1.0 views
 -----------------

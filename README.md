@@ -13,103 +13,119 @@ queues the records. The block is built on ASAP7 for a 909 ps core clock with
 `fakeram7_2048x39` for the clutter map and one `fakeram_256x64` for the output
 FIFO.
 
-<img src="runs/rel4_dpm_top_routed.png" width="360" alt="routed top of rel4, M4 to M7">
+<img src="runs/rel5_dpm_top_routed.png" width="360" alt="routed top of rel5, M4 to M7">
 
-Routed top of rel4 (release 1.0), M4 to M7: the four partition strips
-stacked in the west, the clutter map strips, the moment unit and the output
-FIFO in the east. The partition's picture is runs/rel4_dpm_part_routed.png.
+Routed top of rel5, M4 to M7: the four partition strips stacked in the west,
+the clutter map strips, the moment unit and the output FIFO in the east. The
+partition's picture is runs/rel5_dpm_part_routed.png, and release 1.0's are
+runs/rel4_dpm_top_routed.png and runs/rel4_dpm_part_routed.png.
 
 ## Status
 
-**Release 1.0 is commit 816d890, signed off at both levels.** rel4, one
-`make signoff JOBS=6` of that commit in a fresh clone from an empty `build/`,
-read SIGNOFF PASS on the partition (29 checks) and on the top (30 checks),
-and `signoff run --release` read SIGNOFF PASS on each level, with
-`"release": true` in both reports (runs rel4-part-release and
-rel4-top-release-b; runs/clean_signoff.rst, runs/rel4_signoff_excerpt.txt).
+The RTL at the head of `main` carries three mends at the top made after
+release 1.0 (commits ea185ea, 8bbff6a and cd6d744, runs/reset_mends.rst).
+rel5, one `make signoff JOBS=6` of commit da5255a (the mends and their
+records) in the working clone from an empty `build/` on a machine with 15
+cores, ran from start to end in one session, 03:31 to 08:08: partition
+1 hour 25 minutes to GDS and views, top synthesis to GDS 2 hours 23 minutes
+(detailed routing 64 minutes, ECO stage 60 minutes), sign-offs and own checks
+49 minutes (runs/clean_signoff.rst, runs/rel5_signoff_excerpt.txt).
 
-- The run took three sessions on the same clone and build folder (20:22 to
-  01:55, 02:38 to 09:10, 09:58 to 11:39): the stage stamps compare the
-  content of each stage's inputs, so each restart went on from the last
-  saved database, with nothing edited in between. On the present machine a
-  whole `make signoff` takes some ten hours (rel4: partition 2 hours
-  43 minutes, top detailed routing 3 hours 2 minutes, the top's ECO stage
-  2.5 hours),
-  more than one session, so it has not been run from start to end in one.
-- After the sign-offs the same make passed the scan shift through all 4
-  partition chains and all 19 top chains, the withdrawn-shape check, and
-  every own check but one: `floorplan_figures` fails on partition
-  utilization, 57.2% against 54% within 2 points, after three attempts
-  (`signoff/pending`). The target exits non-zero on that check alone
-  (run "rel4 own checks").
-- `make handoff` wrote all 18 views of both levels from rel4's final
-  databases into `build/handoff/dpm_part/` and `build/handoff/dpm_top/`
-  (handoff-rel4); their GDS, netlists and SPEF are byte-identical to the
-  signed-off databases (doc/integration.rst).
-- CI: `.ci/run` passed on a clean clone of 816d890 with an empty HOME
-  (ci-816d890, 9 passed, 30 minutes) and on one of 66c3bda, the records of
-  release 1.0 (ci-66c3bda, 9 passed, 28 minutes). The commits after 816d890
-  change only records and docs.
+- Partition: SIGNOFF PASS (29 checks) in the make, and again with
+  `--release` (rel5-part-release, `"release": true`).
+- Top: **SIGNOFF PASS** (30 checks) in run rel5-top-b, a whole `signoff run
+  signoff/dpm_top.toml` on rel5's final database after the record renewal,
+  and again with `--release` (rel5-top-release, `"release": true`). The
+  top's sign-off inside the make read SIGNOFF FAIL on `record` alone, with 29
+  checks passing: the count of endpoints under a timing exception rose from
+  1,173 to 1,176 with the mends' synchronizer and copy flops, and the record
+  holds that count exactly. `signoff run --only exceptions,record --record`
+  on the same database wrote the new count into runs/signoff.csv (run
+  rel5-record).
+- Scan shift through all 4 partition chains and all 19 top chains, the
+  withdrawn-shape check and every own check pass except `floorplan_figures`
+  (partition utilization 57.2%, pending, as in release 1.0). The make exited
+  non-zero on that check and on the top's record.
+- `make handoff` wrote the views of both levels from rel5's final databases
+  (handoff-rel5, doc/integration.rst).
+- CI: `.ci/run` passed on a clean clone of da5255a with an empty HOME
+  (ci-da5255a, 10 passed, 22 minutes).
+
+**Release 1.0 is commit 816d890, signed off at both levels** (rel4, three
+sessions on one build folder on the machine before; SIGNOFF PASS on both
+levels, also with `--release`; runs/clean_signoff.rst,
+runs/rel4_signoff_excerpt.txt). Its views were written by `make handoff`
+(handoff-rel4).
 
 ## Targets and results
 
-Every figure is rel4's (commit 816d890, clean, release 1.0) unless its row
-names another run: the sign-off reports of both levels (build/signoff/dpm_part
-and build/signoff/dpm_top) and the own checks of the same make. Figures that
+Every figure is rel5's (commit da5255a, clean) unless its row names another
+run: the sign-off reports of both levels (build/signoff/dpm_part and
+build/signoff/dpm_top) and the own checks of the same make. Figures that
 involve the SRAMs rest on their typical-only timing views and are estimates.
+Release 1.0's figures are in runs/clean_signoff.rst (rel4).
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
-| Partition setup, SS | slack at least 0 | +12.9 ps (`u_products.word_low[32]` to `u_write_pass.power_q[31]`) | rel4 |
-| Partition hold, FF | slack at least 0 | +8.3 ps | rel4 |
-| Partition port register skew | at most 45.5 ps from the mean | 14.6 ps at SS, 16.0 ps at FF | rel4 |
-| Partition clock-pin slew, TT | at most 60 ps | 47.5 ps | rel4 |
-| Partition clock skew, latency | at most 50 ps inside a partition (plan) | 31.9 ps at 396.7 ps, SS | rel4 |
-| Partition static IR | 0.6% (its share of 2%) | 0.31% (VDD), 0.32% (VSS) | rel4 |
-| Partition DRC, LVS, routing | no marker beyond a stock block's | passing, 0 router violations | rel4 |
-| Partition utilization | 54% within 2 points | **57.2% routed** (pending) | rel4 |
-| Partition cells | 27,000 estimated by the requirements; 46,500 in the corrected plan | 46,492 at synthesis (FFT_WIDTH 16), 49,880 placed | rel4 |
-| Top setup, SS | slack at least 0 | +1.8 ps (`m_axis_tready` to `m_axis_tdata[43]`) | rel4 |
-| Top hold, FF | slack at least 0 | +4.7 ps (`u_map.threshold_q[12]` to `u_fifo.spare_q[12]/SI`, func and shift) | rel4 |
-| Top port register skew | at most 45.5 ps from the mean | 32.5 ps at SS (`u_dist.table_took_q`, late), 19.5 ps at FF | rel4 |
-| Top clock-pin slew, TT | at most 60 ps | 49.1 ps | rel4 |
-| Top clock skew, latency | (within core skew) | 49.2 ps at 657.5 ps, SS | rel4 |
-| Top static IR | 1.4% (its share of 2%) | 1.15% (VDD), 1.06% (VSS); with the partition's 0.32%, at most 1.47% | rel4 |
-| Top data slew, SS | at most 320 ps | worst 270 ps | rel4 |
-| Top DRC, LVS, equivalence, gate-level simulation | passing | passing, 0 router violations | rel4 |
-| Top cells | 14,000 estimated by the requirements; 21,300 in the corrected plan | 20,677 at synthesis (sign-off count), 25,733 placed | rel4 |
-| Flat timing across the hierarchy | slack at least 0 | setup +1.8 ps, hold +4.7 ps (func; shift +91.3 / +15.4 ps at SS) | rel4 |
-| Core skew across the hierarchy | at most 100 ps | 63.8 ps at FF (`u_part2/wake_delay_q` to `u_fifo.spare_q[17]`), 50.0 ps at SS | rel4 |
-| SLVT share | at most 32% of cells | partition 6.7%, top 4.9%, chip 6.5% | rel4 |
-| Idle power | at most 15% of full load, standard cells | 13.1% at SS (9.6% at TT) | rel4 |
-| Scan shift through every chain | all chains | 4 of 4 in the partition, 19 of 19 at the top | rel4 |
-| Power, workload, TT | estimate | partition 17.3 mW, top 85.8 mW | rel4 |
-| Throughput, block | at most 64 cycles per gate | 64 (bench `workload`) | rel4 (sign-off bench) |
-| Throughput, partition | at most 256 cycles per gate | 256 (bench `workload`) | rel4 (sign-off bench) |
-| RTL line and branch coverage | 90% each | partition 99.3% and 99.3%, top 99.1% and 98.2% | ci-816d890, rel4 |
-| Mutants caught | 85% of 30, 70% of 20 in control | partition 28 of 30 and 18 of 20, top 27 of 30 and 15 of 20 | ci-816d890, rel4, runs/mutants.rst |
+| Partition setup, SS | slack at least 0 | +14.8 ps (`u_mask_sum.decide_data_q[1]` to `u_mask_sum.sum_hh_q[39]`) | rel5 |
+| Partition hold, FF | slack at least 0 | +7.9 ps | rel5 |
+| Partition port register skew | at most 45.5 ps from the mean | 13.2 ps at SS, 16.0 ps at FF | rel5 |
+| Partition clock-pin slew, TT | at most 60 ps | 46.8 ps | rel5 |
+| Partition clock skew, latency | at most 50 ps inside a partition (plan) | 33.3 ps at 396.7 ps, SS | rel5 |
+| Partition static IR | 0.6% (its share of 2%) | 0.31% (VDD), 0.32% (VSS) | rel5 |
+| Partition DRC, LVS, routing | no marker beyond a stock block's | passing, 0 router violations | rel5 |
+| Partition utilization | 54% within 2 points | **57.2% routed** (pending) | rel5 |
+| Partition cells | 27,000 estimated by the requirements; 46,500 in the corrected plan | 46,492 at synthesis (FFT_WIDTH 16), 49,886 placed | rel5 |
+| Top setup, SS | slack at least 0 | +12.4 ps (`u_dist.table_took_q` to `u_dist.s1_coef_q[0][14]`) | rel5 |
+| Top hold, FF | slack at least 0 | +3.1 ps (`u_dist.shadow_q[10][14]` to `u_dist.active_q[10][14]`, func and shift) | rel5 |
+| Top port register skew | at most 45.5 ps from the mean | 21.9 ps at SS (`m_axis_tdata[48]`, early), 15.6 ps at FF | rel5 |
+| Top clock-pin slew, TT | at most 60 ps | 48.8 ps | rel5 |
+| Top clock skew, latency | (within core skew) | 56.0 ps at 647.2 ps, SS | rel5 |
+| Top static IR | 1.4% (its share of 2%) | 1.15% (VDD), 1.06% (VSS); with the partition's 0.32%, at most 1.47% | rel5 |
+| Top data slew, SS | at most 320 ps | worst 297 ps | rel5 |
+| Top DRC, LVS, equivalence, gate-level simulation | passing | passing, 0 router violations | rel5 |
+| Top record | figures within 2% of runs/signoff.csv | passing after the renewal (excepted endpoints 1,176, recorded 1,173 before rel5-record) | rel5-top-b |
+| Top cells | 14,000 estimated by the requirements; 21,300 in the corrected plan | 20,826 at synthesis (sign-off count), 25,621 placed | rel5 |
+| Flat timing across the hierarchy | slack at least 0 | setup +12.4 ps, hold +3.1 ps (func; shift +55.4 / +12.3 ps at SS) | rel5 |
+| Core skew across the hierarchy | at most 100 ps | 60.2 ps at SS (`u_moment.zdr_q[12]` to `u_map.product_sum_q[10]`), 46.9 ps at FF | rel5 |
+| SLVT share | at most 32% of cells | partition 6.7%, top 9.3%, chip 7.0% | rel5 |
+| Idle power | at most 15% of full load, standard cells | 13.4% at SS (9.8% at TT) | rel5 |
+| Scan shift through every chain | all chains | 4 of 4 in the partition, 19 of 19 at the top | rel5 |
+| Power, workload, TT | estimate | partition 17.3 mW, top 86.0 mW | rel5 |
+| Throughput, block | at most 64 cycles per gate | 64 (bench `workload`) | rel5 (sign-off bench) |
+| Throughput, partition | at most 256 cycles per gate | 256 (bench `workload`) | rel5 (sign-off bench) |
+| RTL line and branch coverage | 90% each | partition 99.3% and 99.3%, top 99.1% and 98.0% | rel5 |
+| Mutants caught | 85% of 30, 70% of 20 in control | partition 28 of 30 and 18 of 20, top 27 of 30 and 15 of 20 | rel5, runs/mutants.rst |
 
 ## Open items
 
 - Partition utilization: 57.2% against 54% within 2 points, after three
   attempts (`signoff/pending`); the own check `floorplan_figures` fails on it.
-- A whole `make signoff` takes some ten hours on the present machine, so
-  release 1.0 was built in three sessions on one build folder, not in one
-  run. Both ECO stages route every net again; keeping the unchanged nets'
-  wires failed in the router (eco-changed-nets-trial,
-  runs/clean_signoff.rst).
-- Thin margins in rel4: top setup +1.8 ps at SS (also the flat worst), top
-  hold +4.7 ps at FF; the top's own registers spread over 53.0 ps at FF,
-  3 ps more than the top's 50 ps share of the core skew plan (the whole
-  63.8 ps is within 100 ps).
+- The top's SIGNOFF PASS on the mended RTL comes from sign-off runs on
+  rel5's final database after the record renewal (rel5-top-b,
+  rel5-top-release); the make's own top sign-off failed `record`. No make
+  signoff from an empty `build/` has run since the renewal.
+- Both ECO stages route every net again; keeping the unchanged nets' wires
+  failed in the router (eco-changed-nets-trial, runs/clean_signoff.rst).
+  rel5 took 4 hours 37 minutes on this machine; release 1.0 (rel4) took some
+  ten hours on the machine before, over three sessions.
+- Thin margins in rel5: top hold +3.1 ps at FF on the window table copy
+  (`u_dist.shadow_q` to `u_dist.active_q`), top setup +12.4 ps at SS; the
+  top's own registers spread over 60.2 ps at SS, 10 ps more than the top's
+  50 ps share of the core skew plan (the whole 60.2 ps is within 100 ps).
 - The builds are not exactly repeatable: the same partition files routed to
   183,101 um of wire in rel1 and 183,130 um in rel3.
-- The swap stage's clock step (816d890) has been seen to act on one path
-  only (rel3's database); rel4's swap stage made no clock-path swap.
+- The swap stage's clock step (816d890) has acted on rel3's database (one
+  path) and on rel5's (three balance buffers on a launch clock's path);
+  rel4's swap stage made no clock-path swap.
+- The core reset race test delays one branch of the reset in a zero-delay
+  Icarus run; the spread on the real tree is covered by the sampled reset's
+  timing in sign-off, not by a simulation of the layout.
 - Design review items K1, K4 (as a structure), K7 and K8 (doc/design_review.rst).
 - Top mutant 110 is caught by a bench run but not counted by the sign-off
-  tool; the unreachability of top mutant 9 is argued, not proved
-  (runs/mutants.rst).
+  tool; the unreachability of top mutant 9 is argued, not proved; top mutant
+  97 (a clock gate enable term) was proved equivalent in some draws and
+  survives in rel5's, with no bench test that catches it (runs/mutants.rst).
 - The records of rel1, rel1b, rel3 and rel3s rest on figures read during the
   runs: their build folders were lost when the machine was replaced.
 
@@ -125,7 +141,8 @@ installs pytest). Only `SIGNOFF PASS` from `signoff` counts as signed off.
 
 The test command is `make ci`, which `.ci/run` calls. It runs the model's unit
 tests, regenerates the vectors and compares them with `tests/cases/`, runs the
-four-state Icarus simulation after reset, runs `signoff run --only
+four-state Icarus simulation after reset and the core reset race at the
+register crossing (`make reset-race`, Icarus), runs `signoff run --only
 lock,design,bench,coverage,mutants` on both levels, takes the partition through
 synthesis, floorplan, power grid, scan flop swap and placement, checks the
 placed floorplan against its targets, runs `signoff run --early` on both levels
@@ -176,7 +193,7 @@ which the sign-off bench does not carry.
 | `models/` | behavioural models of the three SRAM shapes, used in simulation |
 | `model/` | Python reference model and vector generator |
 | `tb/` | self-checking top-level testbench |
-| `tests/` | generated vectors (`tests/cases`), model unit tests, four-state and scan shift simulations |
+| `tests/` | generated vectors (`tests/cases`), model unit tests, four-state, reset race and scan shift simulations |
 | `constraints/` | SDC by level and mode |
 | `flow/` | flow settings and the own Tcl stages |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
@@ -199,8 +216,16 @@ beats, which could otherwise overrun clutter updates waiting behind it; and
 the window tables keep the coefficient index and the beat-0 test ready for
 both outcomes of the take (commit 1927c35), since the path from
 `s_axis_tvalid` through the take copy missed setup by 22.8 ps in clean-b
-(runs/take_copy.rst). The outline is 360.045 by 240.03 um (3:2, 86,422 um2),
-with partitions of 265.14 by 54.81 um (the specification, section Floorplan).
+(runs/take_copy.rst). After release 1.0, three faults at the top were mended
+in one change (commits ea185ea, 8bbff6a and cd6d744, runs/reset_mends.rst): a
+swap dropped by a core reset had already reached the active window table, a
+`MAP` read cut by a register reset took its cell from `reg_addr` as it stood
+when the map controller served it, and the core reset fell asynchronously
+into flops that perform and acknowledge a register access, which outlive it.
+The core logic now takes a sampled core reset, so an access whose perform
+edge falls in the two edges before the logic enters reset is performed then.
+The outline is 360.045 by 240.03 um (3:2, 86,422 um2), with partitions of
+265.14 by 54.81 um (the specification, section Floorplan).
 
 Earlier databases read SIGNOFF PASS only when built in the working tree:
 route-part-h and route-top-n (runs/routing.rst, runs/clock_tree.rst), from RTL
@@ -219,3 +244,7 @@ before commit 1927c35. The clean runs (runs/clean_signoff.rst):
   clock step of 816d890 takes to +3.01 ps on the same database.
 - rel4 (commit 816d890, release 1.0): SIGNOFF PASS at both levels, also with
   `--release`, over three sessions on one build folder.
+- rel5 (commit da5255a, the reset mends): partition SIGNOFF PASS; top
+  SIGNOFF FAIL on `record` alone (excepted endpoints 1,176 against 1,173),
+  then SIGNOFF PASS on the same database after the record renewal, also
+  with `--release` at both levels.
