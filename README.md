@@ -216,14 +216,10 @@ beats, which could otherwise overrun clutter updates waiting behind it; and
 the window tables keep the coefficient index and the beat-0 test ready for
 both outcomes of the take (commit 1927c35), since the path from
 `s_axis_tvalid` through the take copy missed setup by 22.8 ps in clean-b
-(runs/take_copy.rst). After release 1.0, three faults at the top were mended
-in one change (commits ea185ea, 8bbff6a and cd6d744, runs/reset_mends.rst): a
-swap dropped by a core reset had already reached the active window table, a
-`MAP` read cut by a register reset took its cell from `reg_addr` as it stood
-when the map controller served it, and the core reset fell asynchronously
-into flops that perform and acknowledge a register access, which outlive it.
-The core logic now takes a sampled core reset, so an access whose perform
-edge falls in the two edges before the logic enters reset is performed then.
+(runs/take_copy.rst). After release 1.0, one change at the top (commits
+ea185ea, 8bbff6a and cd6d744) mended the window table swap at a core reset,
+the cell of a `MAP` read cut by a register reset and the core reset's entry
+into the logic; the faults, tests and trials are in runs/reset_mends.rst.
 The outline is 360.045 by 240.03 um (3:2, 86,422 um2), with partitions of
 265.14 by 54.81 um (the specification, section Floorplan).
 
