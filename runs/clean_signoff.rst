@@ -2,6 +2,25 @@
 make signoff from a clean checkout
 =====================================
 
+rel6
+----
+
+``make signoff JOBS=6`` of commit 0ad676f, whose design inputs are those of
+da5255a and whose record holds rel5's renewed count, started at 15:31 in a
+fresh clone with an empty ``build/``. The partition reached GDS and views at
+16:40 (detailed routing 24 minutes) and its sign-off read::
+
+   SIGNOFF PASS dpm_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with setup +13.9 ps at SS and hold +7.6 ps at FF (``spec_we`` to
+``u_spec_lo.u_macro/we_in``). The top's global routing ended at 16:53. Its
+detailed routing went 16,890, 5,646, 2,571, 180, 58, 38, 37, 37, 9, 9, 4, 4
+and 2 violations, then held at 1 violation from the 27th pass to the 47th.
+It was stopped at 18:40, after 1 hour 47 minutes, because the ECO stage, the
+sign-off and its records could not have ended before the landing. rel6 has
+no top result. On the same inputs rel5's detailed routing reached
+0 violations in 64 minutes.
+
 rel5
 ----
 

@@ -1149,6 +1149,33 @@ plus the macros. Overflow is global routing's, DRC the sign-off deck's markers b
      - 
      - 
      - 
+   * - ci-0ad676f
+     - both
+     - .ci/run on a clean clone of commit 0ad676f (rel5's records and docs) with an empty HOME (18 minutes, 15:30 to 15:48); 10 passed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - rel6
+     - dpm_part
+     - make signoff JOBS=6 of commit 0ad676f (design inputs as da5255a) from an empty build/ in a fresh clone, started 15:31: partition to GDS and views at 16:40 (detailed routing 24 minutes); sign-off SIGNOFF PASS, 29 checks (setup +13.9 ps at SS, hold +7.6 ps at FF, 181,760 um of wire, 17.3 mW)
+     - +13.9
+     - 0
+     - +7.6
+     - 
+     - 0
+     - 7,352.5
+   * - rel6
+     - dpm_top
+     - the same make: global route at 16:53; detailed routing went 16,890, 5,646, 2,571, 180, 58 ... violations and held at 1 violation from its 27th pass to its 47th; stopped at 18:40 after 1 hour 47 minutes, since the ECO stage, the sign-off and the records could not end before the landing; no top result (rel5's routing had reached 0 violations in 64 minutes on the same inputs)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records: `first synthesis and width <part_synthesis.rst>`_, `first
 placements <placement.rst>`_, `late dwell tag <dwell_tag.rst>`_, `checks

@@ -103,8 +103,11 @@ Release 1.0's figures are in runs/clean_signoff.rst (rel4).
   attempts (`signoff/pending`); the own check `floorplan_figures` fails on it.
 - The top's SIGNOFF PASS on the mended RTL comes from sign-off runs on
   rel5's final database after the record renewal (rel5-top-b,
-  rel5-top-release); the make's own top sign-off failed `record`. No make
-  signoff from an empty `build/` has run since the renewal.
+  rel5-top-release); the make's own top sign-off failed `record`. The make
+  signoff from an empty `build/` after the renewal (rel6, commit 0ad676f)
+  passed the partition's sign-off and was stopped in the top's detailed
+  routing, which held at 1 violation for 20 passes (runs/runs.rst), so it
+  has no top result.
 - Both ECO stages route every net again; keeping the unchanged nets' wires
   failed in the router (eco-changed-nets-trial, runs/clean_signoff.rst).
   rel5 took 4 hours 37 minutes on this machine; release 1.0 (rel4) took some
@@ -114,7 +117,9 @@ Release 1.0's figures are in runs/clean_signoff.rst (rel4).
   top's own registers spread over 60.2 ps at SS, 10 ps more than the top's
   50 ps share of the core skew plan (the whole 60.2 ps is within 100 ps).
 - The builds are not exactly repeatable: the same partition files routed to
-  183,101 um of wire in rel1 and 183,130 um in rel3.
+  183,101 um of wire in rel1 and 183,130 um in rel3, and the same top inputs
+  routed to 0 violations in 64 minutes in rel5 but held at 1 violation after
+  1 hour 47 minutes in rel6.
 - The swap stage's clock step (816d890) has acted on rel3's database (one
   path) and on rel5's (three balance buffers on a launch clock's path);
   rel4's swap stage made no clock-path swap.
