@@ -84,8 +84,8 @@ Two trials ran the top's flow on the partition's placed views
 (``ABSTRACT_SOURCE=3_place``, 6 threads) in scratch clones. They are not
 results of the design; they decided the structure.
 
-- The first form of the copy flag loaded ``table_swap_due & take_real`` and was
-  anchored beside the take copy. Its input path went from the take copy to the
+- copy-flag-trial-a: the first form of the copy flag loaded
+  ``table_swap_due & take_real`` and was anchored beside the take copy. Its input path went from the take copy to the
   table area and back, and placement read -21.44 ps at SS on it::
 
      u_dist.table_took_q$_DFF_P_/QN ... wire3861/Y 347.18 ... _23380_/Y (AO221x1) 536.71
@@ -93,20 +93,20 @@ results of the design; they decided the structure.
 
   The flag now takes the distributor's own group start, which the table copies
   of the beat index equal, and is placed with the distributor. Placement then
-  read +10.04 ps worst setup (tns 0).
-- With the pin copies fed from the sampled pair, ``signoff run --only
-  crossings`` on the floorplan netlist failed ``reset/core_rst_n``: stage 1 of
+  read +10.04 ps worst setup (tns 0) (copy-flag-trial-b).
+- crossings-floorplan-trial: with the pin copies fed from the sampled pair,
+  ``signoff run --only crossings`` on the floorplan netlist failed ``reset/core_rst_n``: stage 1 of
   2 (``u_core_rst_sync.pin_q[0]``) must feed one flip-flop and nothing else.
   With their own asynchronous chain it passed (10 crossings). The other
   failures of that run name scan ports that the floorplan netlist has not yet
   stitched, and are left to the crossings check on the final database.
-- The first trial went on to the clock tree, which failed: the placed
+- cts-3place-trial: the first trial went on to the clock tree, which failed: the placed
   partition's views give its clock pins 6,325 ps of insertion, the top's
   balance delayed its own tree towards that, and hold repair stopped at the
   buffer limit (RSZ-0060, 17,399 buffers, hold -1,206 ps at ``u_moment``). Views
   of a placed partition serve the top's placement only.
 
-Function sign-off of the top on commit cd6d744 (``signoff run
+Function sign-off of the top on commit cd6d744 (run function-cd6d744, ``signoff run
 signoff/dpm_top.toml --only lock,design,bench,coverage,mutants -j 3``): PASS,
 16 of 16 bench items, lines 99.08% (1,075 of 1,085), branches 98.01% (394 of
 402), mutants 27 of 30 and 16 of 20 in control, with the survivors 9, 17, 23,

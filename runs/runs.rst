@@ -1059,9 +1059,36 @@ plus the macros. Overflow is global routing's, DRC the sign-off deck's markers b
      - 
      - 
      - 
-   * - reset-mend trials
+   * - copy-flag-trial-a
      - dpm_top
-     - top flow on the partition's placed views (ABSTRACT_SOURCE=3_place) in scratch clones during the reset mends: copy flag beside the take copy, placement -21.44 ps at SS; copy flag from the group start, placement +10.04 ps; clock tree on those views failed (6,325 ps partition insertion, RSZ-0060); crossings on the floorplan netlist failed reset/core_rst_n with the pin copies fed from the sampled pair and passed with their own chain (runs/reset_mends.rst); not results of the design
+     - top flow to placement on the partition's placed views (ABSTRACT_SOURCE=3_place, 6 threads) in a scratch clone, with the window table copy flag loading table_swap_due & take_real and anchored beside the take copy: worst setup -21.44 ps at SS on the flag's input path (runs/reset_mends.rst); not a result of the design
+     - -21.44
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - copy-flag-trial-b
+     - dpm_top
+     - the same, with the flag taking the distributor's group start and placed with the distributor (commit 8bbff6a): worst setup +10.04 ps at SS, TNS 0
+     - +10.04
+     - 0
+     - 
+     - 
+     - 
+     - 
+   * - cts-3place-trial
+     - dpm_top
+     - copy-flag-trial-a taken on to the clock tree: failed, the placed partition's views giving its clock pins 6,325 ps of insertion; hold repair stopped at the buffer limit (RSZ-0060, 17,399 buffers, hold -1,206 ps at u_moment)
+     - 
+     - 
+     - -1,206
+     - 
+     - 
+     - 
+   * - crossings-floorplan-trial
+     - dpm_top
+     - signoff run --only crossings on the top's floorplan netlist: reset/core_rst_n failed with the pin copies fed from the sampled pair (stage 1 fans out), passed with their own asynchronous chain (commit cd6d744, 10 crossings); the scan-port failures of that netlist left to the final database
      - 
      - 
      - 
@@ -1152,6 +1179,15 @@ plus the macros. Overflow is global routing's, DRC the sign-off deck's markers b
    * - ci-0ad676f
      - both
      - .ci/run on a clean clone of commit 0ad676f (rel5's records and docs) with an empty HOME (18 minutes, 15:30 to 15:48); 10 passed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ci-24cfd4e
+     - both
+     - .ci/run on a clean clone of commit 24cfd4e (the rel6 records) with an empty HOME (19 minutes, 18:40 to 19:00); 10 passed
      - 
      - 
      - 

@@ -48,8 +48,10 @@ cores, ran from start to end in one session, 03:31 to 08:08: partition
   non-zero on that check and on the top's record.
 - `make handoff` wrote the views of both levels from rel5's final databases
   (handoff-rel5, doc/integration.rst).
-- CI: `.ci/run` passed on a clean clone of da5255a with an empty HOME
-  (ci-da5255a, 10 passed, 22 minutes).
+- CI: `.ci/run` passed on clean clones with an empty HOME of da5255a
+  (ci-da5255a, 10 passed, 22 minutes), of 0ad676f, rel5's records
+  (ci-0ad676f, 10 passed, 18 minutes), and of 24cfd4e (ci-24cfd4e, 10 passed,
+  19 minutes); the commits after da5255a change only records and docs.
 
 **Release 1.0 is commit 816d890, signed off at both levels** (rel4, three
 sessions on one build folder on the machine before; SIGNOFF PASS on both
@@ -60,8 +62,11 @@ runs/rel4_signoff_excerpt.txt). Its views were written by `make handoff`
 ## Targets and results
 
 Every figure is rel5's (commit da5255a, clean) unless its row names another
-run: the sign-off reports of both levels (build/signoff/dpm_part and
-build/signoff/dpm_top) and the own checks of the same make. Figures that
+run: the partition's sign-off report in that make (build/signoff/dpm_part),
+the top's sign-off report in that make (build/signoff/dpm_top), whose figures
+rel5-top-b's report (build/signoff/dpm_top_b) repeats to the last digit but
+for the RTL simulation's run time, and
+the own checks of the same make. Figures that
 involve the SRAMs rest on their typical-only timing views and are estimates.
 Release 1.0's figures are in runs/clean_signoff.rst (rel4).
 
@@ -100,7 +105,8 @@ Release 1.0's figures are in runs/clean_signoff.rst (rel4).
 ## Open items
 
 - Partition utilization: 57.2% against 54% within 2 points, after three
-  attempts (`signoff/pending`); the own check `floorplan_figures` fails on it.
+  attempts (`signoff/pending`); the own check `floorplan_figures` fails on it
+  (runs "rel4 own checks" and "rel5 own checks").
 - The top's SIGNOFF PASS on the mended RTL comes from sign-off runs on
   rel5's final database after the record renewal (rel5-top-b,
   rel5-top-release); the make's own top sign-off failed `record`. The make
@@ -110,8 +116,8 @@ Release 1.0's figures are in runs/clean_signoff.rst (rel4).
   has no top result.
 - Both ECO stages route every net again; keeping the unchanged nets' wires
   failed in the router (eco-changed-nets-trial, runs/clean_signoff.rst).
-  rel5 took 4 hours 37 minutes on this machine; release 1.0 (rel4) took some
-  ten hours on the machine before, over three sessions.
+  rel5 took 4 hours 37 minutes on a machine with 15 cores; release 1.0
+  (rel4) took some ten hours on the machine before, over three sessions.
 - Thin margins in rel5: top hold +3.1 ps at FF on the window table copy
   (`u_dist.shadow_q` to `u_dist.active_q`), top setup +12.4 ps at SS; the
   top's own registers spread over 60.2 ps at SS, 10 ps more than the top's
