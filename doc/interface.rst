@@ -757,7 +757,11 @@ reset.
    * - Access in flight
      - Performed if it reaches its perform edge before the core logic
        enters reset, at the third ``core_clk`` edge after the assertion.
-       Otherwise it waits and is performed once after the release.
+       A ``MAP`` read performed then is acknowledged with its data if the
+       data returns by that edge, and ``MAP_HI`` still takes its reset
+       value. Otherwise the read is performed again after the release,
+       behind the map clear. An access that reaches its perform edge
+       later waits and is performed once after the release.
      - ``reg_ack`` low from assertion. Performed as described below.
 
 A register reset cuts the handshake, but not an access that has already
