@@ -132,6 +132,11 @@ Release 1.0's figures are in runs/clean_signoff.rst (rel4).
 - The core reset race test delays one branch of the reset in a zero-delay
   Icarus run; the spread on the real tree is covered by the sampled reset's
   timing in sign-off, not by a simulation of the layout.
+- No bench case cuts a `MAP` read with a core reset. The case `reset_core`
+  sweeps the reset across a `CLUTTER_GAIN` read and `reset_reg` cuts a `MAP`
+  read with a register reset, so neither outcome given in the interface
+  (Resets, Access in flight) for a `MAP` read in flight at a core reset is
+  tested.
 - Design review items K1, K4 (as a structure), K7 and K8 (doc/design_review.rst).
 - Top mutant 110 is caught by a bench run but not counted by the sign-off
   tool; the unreachability of top mutant 9 is argued, not proved; top mutant
