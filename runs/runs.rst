@@ -1203,6 +1203,15 @@ plus the macros. Overflow is global routing's, DRC the sign-off deck's markers b
      - 
      - 
      - 
+   * - ci-93b0839
+     - both
+     - .ci/run on a clean clone of commit 93b0839 (the interface's Resets row for a MAP read in flight at a core reset, and the README's open item on its missing bench case) with an empty HOME (20 minutes, 21:39 to 21:59); 10 passed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - rel6
      - dpm_part
      - make signoff JOBS=6 of commit 0ad676f (design inputs as da5255a) from an empty build/ in a fresh clone, started 15:31: partition to GDS and views at 16:40 (detailed routing 24 minutes); sign-off SIGNOFF PASS, 29 checks (setup +13.9 ps at SS, hold +7.6 ps at FF, 181,760 um of wire, 17.3 mW)

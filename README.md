@@ -50,8 +50,10 @@ cores, ran from start to end in one session, 03:31 to 08:08: partition
   (handoff-rel5, doc/integration.rst).
 - CI: `.ci/run` passed on clean clones with an empty HOME of da5255a
   (ci-da5255a, 10 passed, 22 minutes), of 0ad676f, rel5's records
-  (ci-0ad676f, 10 passed, 18 minutes), and of 24cfd4e (ci-24cfd4e, 10 passed,
-  19 minutes); the commits after da5255a change only records and docs.
+  (ci-0ad676f, 10 passed, 18 minutes), of 24cfd4e (ci-24cfd4e, 10 passed,
+  19 minutes), of 4ba9b24 (ci-4ba9b24, 10 passed, 18 minutes) and of 93b0839
+  (ci-93b0839, 10 passed, 20 minutes); the commits after da5255a change only
+  records and docs.
 
 **Release 1.0 is commit 816d890, signed off at both levels** (rel4, three
 sessions on one build folder on the machine before; SIGNOFF PASS on both
