@@ -3,7 +3,7 @@ PYTHON ?= python3
 FFT_WIDTH ?= 16
 JOBS ?= 8
 
-.PHONY: all ci cases check-cases model-test bench four-state reset-race lint signoff-function signoff early withdrawn
+.PHONY: all ci cases check-cases model-test bench part-vectors part-bench four-state reset-race lint signoff-function signoff early withdrawn
 .PHONY: signoff-part signoff-top scan-shift handoff
 
 all: place-part
@@ -28,6 +28,17 @@ model-test:
 bench:
 	bash tests/run_bench.sh
 
+# partition bench: dpm_part alone at FFT_WIDTH 16 and 20, after its vectors are checked against their generator
+part-vectors:
+	$(PYTHON) model/gen_part_bench.py
+
+part-bench:
+	rm -rf build/part_bench_check
+	mkdir -p build/part_bench_check
+	$(PYTHON) model/gen_part_bench.py --out build/part_bench_check/dpm_part_vectors.svh
+	diff -q tests/part_bench/dpm_part_vectors.svh build/part_bench_check/dpm_part_vectors.svh
+	bash tests/part_bench/run.sh
+
 four-state:
 	bash scripts/four_state.sh
 
@@ -39,7 +50,7 @@ lint:
 
 # sign-off command, function group
 signoff-function:
-	signoff run signoff/dpm_part.toml --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/function/dpm_part
+	signoff run signoff/dpm_part.toml --only lock,design,bench,coverage,mutants,faults -j $(JOBS) --out build/signoff/function/dpm_part
 	signoff run signoff/dpm_top.toml --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/function/dpm_top
 
 withdrawn:
@@ -72,4 +83,4 @@ signoff:
 	$(MAKE) withdrawn || status=1; \
 	exit $$status
 
-ci: model-test check-cases four-state reset-race signoff-function place-part check-floorplan early withdrawn
+ci: model-test check-cases part-bench four-state reset-race signoff-function place-part check-floorplan early withdrawn

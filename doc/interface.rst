@@ -151,13 +151,19 @@ the top's ``core_clk`` chains and bit 18 its ``reg_clk`` chain.
 Partition ports
 ===============
 
-``dpm_part`` has the parameter ``FFT_WIDTH`` (default 16, never overridden).
+``dpm_part`` has the parameter ``FFT_WIDTH`` (default 16, not overridden in
+``dpm_top``; the partition bench also builds it at 20).
 All inputs and outputs are registered on the partition's side of the
 boundary.
 Inputs land on the gated clock, except ``smp_wake`` and the ``cfg_`` inputs,
 which land on the ungated clock. Outputs come from flops. A strobe is 1 for
 exactly one cycle per event. Its inputs are specified only as ``dpm_top``
-drives them (Irbis-DPM specification, Latency constants).
+drives them (Irbis-DPM specification, Latency constants). The partition bench
+(``tests/part_bench``) keeps the rules of the table below and returns
+``cm_done`` and takes results at times that no run of ``dpm_top`` gives a
+partition, so that a dwell's flag returns while the previous mask pass or its
+sums are still in the way (Irbis-DPM specification, Partition and
+Verification).
 
 .. list-table::
    :header-rows: 1

@@ -1296,6 +1296,24 @@ every run. It starts each run from random flop and memory contents
 so it stays out of the sign-off bench and its mutant runs, which use the
 flattened RTL.
 
+``make part-bench`` (``tests/part_bench``) runs ``dpm_part`` alone at its
+ports, built at ``FFT_WIDTH`` 16 and 20 in Verilator. It tests the mask pass
+order of section Partition in two states that the twelve runs never reach at
+a partition: in ``inflight`` the flag of a dwell returns while the pass of
+the dwell before still reads; in ``held`` the flag returns
+while the sums of the dwell before wait in the accumulators behind a result
+that is not taken. The dwell waits for its pass and its result follows in
+order. The bench keeps the partition port rules of the Irbis-DPM interface
+document and checks every clutter request and every result against the
+reference arithmetic (``model/gen_part_bench.py`` writes its vectors, and the
+target first checks them against the generator). The sign-off command of
+``dpm_part`` runs it at the default width as an extra bench, which counts for
+coverage and mutants, and its check ``faults`` plants a write pass that drops
+a waiting dwell (``tests/faults/write_pass_ready_clear.patch``), on which the
+bench must fail. ``model/gen_cases.py --pass-margins`` prints, for each of the
+twelve runs, the least margin between a returned flag and the end of the
+previous pass or its sums in the model.
+
 ``make reset-race`` (``tests/reset_race``) runs ``dpm_top`` in Icarus with
 the hierarchy kept and drops ``core_rst_n`` 10 ps before the edge that
 performs a ``WINDOW`` write. A zero-delay run has no skew across the reset

@@ -197,6 +197,8 @@ class DwellBlock:
         self.first_write = None
         self.mask_ready = None
         self.request = None
+        self.mask_start = None
+        self.pass_margin = None
         self.last_read = None
 
 
@@ -221,6 +223,7 @@ class Partition:
         self.first_read = None
         self.held_sums = None
         self.next_start = 0
+        self.pass_busy_edge = None
         self.res_valid = 0
         self.res_rise = None
         self.res_block = None
@@ -297,6 +300,11 @@ class Partition:
         if (self.mask_block is None and self.held_sums is None and self.mask_queue
                 and edge >= self.next_start and edge >= self.mask_queue[0].mask_ready):
             self.mask_block = self.mask_queue.popleft()
+            self.mask_block.mask_start = edge
+            if self.pass_busy_edge is not None:
+                # edges from the last one at which the previous pass or its sums were in the way to the edge at
+                # which this pass could first start; 0 or less means that the dwell waited for its pass
+                self.mask_block.pass_margin = self.mask_block.mask_ready - self.pass_busy_edge
             self.first_read = edge + timing.READ_START
         elif self.mask_block is not None and edge >= self.first_read and not self.write_at(edge + 1):
             block = self.mask_block
@@ -305,6 +313,8 @@ class Partition:
                 block.last_read = edge
                 self.held_sums = (block, edge + timing.READ_TO_SUM + timing.RESULT_LOAD)
                 self.mask_block = None
+        if self.mask_block is not None or self.held_sums is not None or edge < self.next_start:
+            self.pass_busy_edge = edge
 
     def write_at(self, edge):
         return bool(self.writes.get(edge))

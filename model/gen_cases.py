@@ -1045,6 +1045,23 @@ def summary(sc, result):
               f'{access.we:2d}  {data:08x} {access.check:6d}  {state} {access.note}')
 
 
+def pass_margins(names, width):
+    """Edges from the last edge at which the previous mask pass or its sums were in the way to the earliest start
+    of the next pass (its flag edge plus MASK_READY). 0 or less would mean a dwell that waits for its pass."""
+    for name in names:
+        _, result = build(name, width)
+        margins = [(block.pass_margin, partition.number, block.cell)
+                   for partition in result.partitions for block in partition.blocks
+                   if block.pass_margin is not None]
+        if not margins:
+            print(f'{name}: no mask pass follows another')
+            continue
+        least = min(margins)
+        waited = sum(1 for margin in margins if margin[0] <= 0)
+        print(f'{name}: {len(margins)} passes after another, least margin {least[0]} edges '
+              f'(partition {least[1]}, cell {least[2]}), {waited} dwells waited for their pass')
+
+
 def main():
     parser = argparse.ArgumentParser(description='Reference vectors for the dpm_top testbench.')
     parser.add_argument('--out', default=os.path.join(os.path.dirname(os.path.abspath(__file__)), '..',
@@ -1053,6 +1070,9 @@ def main():
     parser.add_argument('--only', nargs='*', choices=sorted(RUNS))
     parser.add_argument('--check', metavar='NAME', choices=sorted(RUNS),
                         help='print a summary of one run instead of writing files')
+    parser.add_argument('--pass-margins', action='store_true',
+                        help='print, for each run, the least margin between a returned flag and the end of the '
+                             'previous mask pass or its sums, instead of writing files')
     args = parser.parse_args()
 
     if not 16 <= args.fft_width <= 20:
@@ -1060,6 +1080,9 @@ def main():
     if args.check:
         sc, result = build(args.check, args.fft_width)
         summary(sc, result)
+        return
+    if args.pass_margins:
+        pass_margins(args.only or RUNS, args.fft_width)
         return
 
     for name in args.only or RUNS:

@@ -53,3 +53,18 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops and chains are stitched after synthesis; the RTL ties scan_out low"
+
+# the partition alone at its ports: a dwell whose flag returns while the previous mask pass still reads, and one
+# whose flag returns while the accumulators wait behind a held result (tests/part_bench/dpm_part_tb.sv)
+[[extra_bench]]
+top = "dpm_part_tb"
+files = ["tests/part_bench/dpm_part_tb.sv"]
+inc = ["tests/part_bench"]
+plusargs = ["+test=inflight", "+test=held"]
+
+# the write pass drops a ready dwell that the mask pass does not accept at once; the partition bench must fail
+[[fault]]
+name = "write_pass_ready_clear"
+patch = "tests/faults/write_pass_ready_clear.patch"
+command = "bash tests/part_bench/run.sh"
+says = "watchdog: 1 of 2 results"
