@@ -208,6 +208,8 @@ class Partition:
         self.model = model
         self.timing = model.timing
         self.width = model.width
+        # (margin, cell) of every mask pass that follows another, kept through resets
+        self.pass_margins = []
         self.clear()
 
     def clear(self):
@@ -305,6 +307,7 @@ class Partition:
                 # edges from the last one at which the previous pass or its sums were in the way to the edge at
                 # which this pass could first start; 0 or less means that the dwell waited for its pass
                 self.mask_block.pass_margin = self.mask_block.mask_ready - self.pass_busy_edge
+                self.pass_margins.append((self.mask_block.pass_margin, self.mask_block.cell))
             self.first_read = edge + timing.READ_START
         elif self.mask_block is not None and edge >= self.first_read and not self.write_at(edge + 1):
             block = self.mask_block

@@ -1050,9 +1050,8 @@ def pass_margins(names, width):
     of the next pass (its flag edge plus MASK_READY). 0 or less would mean a dwell that waits for its pass."""
     for name in names:
         _, result = build(name, width)
-        margins = [(block.pass_margin, partition.number, block.cell)
-                   for partition in result.partitions for block in partition.blocks
-                   if block.pass_margin is not None]
+        margins = [(margin, partition.number, cell)
+                   for partition in result.partitions for margin, cell in partition.pass_margins]
         if not margins:
             print(f'{name}: no mask pass follows another')
             continue
