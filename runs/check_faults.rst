@@ -43,6 +43,14 @@ Each of the project's own checks was run once on a deliberately bad input.
    * - Model unit tests
      - twiddle sign flipped, log2 comparison broken
      - 8 and 2 tests fail
+   * - Partition bench (``make part-bench``)
+     - ``tests/faults/write_pass_ready_clear.patch`` planted in a copy of
+       ``rtl/`` (the write pass drops a dwell that waits for its mask pass),
+       run part-bench-fault-2cff72f
+     - all four runs fail: ``inflight`` at ``FFT_WIDTH`` 16 and 20 with
+       ``watchdog: 1 of 2 results, 2 of 2 requests``, ``held`` with ``result
+       2: cell abc`` where cell ``789`` is expected; the sign-off check
+       ``faults`` of ``dpm_part`` plants the same patch (ci-2cff72f, passed)
 
 The four-state run (``scripts/four_state.sh``, the top from all X and an idle
 partition alone) was given the fault of finding R1: the partition's root gate

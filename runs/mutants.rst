@@ -321,6 +321,60 @@ lines and the same survivors (runs/rel5_signoff_excerpt.txt). Mutant 97 is
 the first draw's top 99 under "Survivors that cannot reach the ports" above;
 no bench test catches it.
 
+Write pass ready clear
+======================
+
+This fault is not in the tool's draws: line 153 of
+``rtl/part/dpm_write_pass.sv`` with ``dwell_accept`` inverted
+(``tests/faults/write_pass_ready_clear.patch``). ``ready_q`` is then cleared
+in every cycle in which the mask pass does not accept the ready dwell. It
+differs from the design only when a dwell's flag returns while the mask pass
+cannot start, because the previous pass still reads or drains or its sums
+wait in the accumulators behind a held result. The waiting dwell is then
+dropped with no result, and the moment unit waits for it.
+
+In the model of the twelve runs no dwell waits for its pass
+(``model/gen_cases.py --pass-margins``, runs pass-margins-16 and
+pass-margins-20 of commit 09c950d). The least margin between the last edge at
+which the previous pass or its sums are in the way and the earliest start of
+the next pass is 13 edges in ``map`` (partition 1, cell 365) and 16 edges in
+each other run, at both widths. The 16 edges come from the end of a group
+followed by a flush: the flushed dwell's writes slow the pass of the dwell
+before it to one read in two cycles, and the flushed dwell's flag returns
+about 150 edges after the flag of the dwell before it. A map read ahead of an
+update moves an update by 2 edges, as in ``map``, and the moment unit takes
+every result within 240 cycles, less than one group. So no run of the top
+bench shows the fault, and no stream at the top's ports that makes a dwell
+wait was found. That none exists is argued here, not proved.
+
+The partition bench (``tests/part_bench``, ``make part-bench``) drives
+``dpm_part`` alone into both states. Without the fault its four runs pass
+(part-bench-2cff72f and ci-2cff72f). With the patch planted in a copy of
+``rtl/`` (part-bench-fault-2cff72f), every run fails at both widths:
+
+- ``inflight`` ends on the watchdog with 1 of 2 results. The flag of dwell 1
+  returned 26 edges after that of dwell 0, whose pass needs at least 67.
+- ``held`` fails on its third result: dwell 3's result (cell ``abc``) comes
+  where dwell 2's (cell ``789``) is expected.
+
+The sign-off check ``faults`` of ``dpm_part`` plants the same patch and runs
+the bench. In ci-2cff72f it passed: "the command exited with 1 and printed
+'watchdog: 1 of 2 results'".
+
+In ci-2cff72f the partition's draw also ran the partition bench as an extra
+bench. It caught 28 of 30 (all) and 18 of 20 (control), with the same
+survivors 8, 12, 98 and 105 as before. The bench does not reach partition 105:
+
+- In ``held`` the waiting pass starts about 45 edges after its flag.
+- The next dwell reaches position 56 of its write pass only when the flush
+  pushes it out, after the waiting pass has started.
+- The settings are the same for every dwell.
+
+Partition 98 stays blocked for the reason given above: the data stage or the
+decision stage still holds a read. The top's draw in ci-2cff72f caught 27 of
+30 and 15 of 20. The survivors were 9, 17 and 23 (all) and 94, 97, 99, 101
+and 102 (control), as in rel5.
+
 Not checked
 ===========
 

@@ -1212,6 +1212,60 @@ plus the macros. Overflow is global routing's, DRC the sign-off deck's markers b
      - 
      - 
      - 
+   * - ci-3dd008b
+     - both
+     - .ci/run on a clean clone of commit 3dd008b (README status and run log) with an empty HOME (20 minutes, 22:02 to 22:22); 10 passed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - part-bench-2cff72f
+     - dpm_part
+     - make part-bench on commit 2cff72f: vectors equal to those of model/gen_part_bench.py; inflight and held pass at FFT_WIDTH 16 and 20 (4 passed); in inflight the flag of dwell 1 returns 26 edges after that of dwell 0, in held the flag of dwell 2 returns with the result of dwell 0 held
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - part-bench-fault-2cff72f
+     - dpm_part
+     - tests/part_bench/run.sh on a copy of rtl/ of commit 2cff72f with tests/faults/write_pass_ready_clear.patch: 0 passed, 4 failed (inflight: watchdog, 1 of 2 results; held: result 2 is cell abc, expected 789), at both widths
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ci-2cff72f
+     - both
+     - .ci/run on a clean clone of commit 2cff72f (partition bench, its fault, pass margins) with an empty HOME (31 minutes, 11:44 to 12:15); 11 passed; dpm_part function sign-off with faults: mutants 28 of 30 and 18 of 20, faults 1 of 1; dpm_top mutants 27 of 30 and 15 of 20
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - pass-margins-16
+     - both
+     - model/gen_cases.py --pass-margins --fft-width 16 on commit 09c950d: no dwell waits for its mask pass in the twelve runs; least margin 13 edges (map, partition 1, cell 365), 16 in the other eleven
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - pass-margins-20
+     - both
+     - the same at --fft-width 20: no dwell waits; least margin 13 edges (map, partition 1, cell 365), 16 in the other eleven
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - rel6
      - dpm_part
      - make signoff JOBS=6 of commit 0ad676f (design inputs as da5255a) from an empty build/ in a fresh clone, started 15:31: partition to GDS and views at 16:40 (detailed routing 24 minutes); sign-off SIGNOFF PASS, 29 checks (setup +13.9 ps at SS, hold +7.6 ps at FF, 181,760 um of wire, 17.3 mW)

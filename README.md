@@ -51,9 +51,12 @@ cores, ran from start to end in one session, 03:31 to 08:08: partition
 - CI: `.ci/run` passed on clean clones with an empty HOME of da5255a
   (ci-da5255a, 10 passed, 22 minutes), of 0ad676f, rel5's records
   (ci-0ad676f, 10 passed, 18 minutes), of 24cfd4e (ci-24cfd4e, 10 passed,
-  19 minutes), of 4ba9b24 (ci-4ba9b24, 10 passed, 18 minutes) and of 93b0839
-  (ci-93b0839, 10 passed, 20 minutes); the commits after da5255a change only
-  records and docs.
+  19 minutes), of 4ba9b24 (ci-4ba9b24, 10 passed, 18 minutes), of 93b0839
+  (ci-93b0839, 10 passed, 20 minutes), of 3dd008b (ci-3dd008b, 10 passed,
+  20 minutes) and of 2cff72f, which adds the partition bench and its fault
+  (ci-2cff72f, 11 passed, 31 minutes); the commits after da5255a change no
+  RTL, constraint or flow file, and 2cff72f adds to the partition's sign-off
+  configuration.
 
 **Release 1.0 is commit 816d890, signed off at both levels** (rel4, three
 sessions on one build folder on the machine before; SIGNOFF PASS on both
@@ -140,6 +143,23 @@ Release 1.0's figures are in runs/clean_signoff.rst (rel4).
   (Resets, Access in flight) for a `MAP` read in flight at a core reset is
   tested.
 - Design review items K1, K4 (as a structure), K7 and K8 (doc/design_review.rst).
+- A write pass that drops a dwell whose flag returns while the previous mask
+  pass or its sums are still in the way
+  (`tests/faults/write_pass_ready_clear.patch`, line 153 of
+  `rtl/part/dpm_write_pass.sv`) passes every run of the top bench. In the
+  model of the twelve runs no dwell waits for its pass: the least margin is
+  13 edges (`map`, partition 1) and 16 in the other runs, at `FFT_WIDTH` 16
+  and 20 (runs pass-margins-16 and pass-margins-20). Only the partition bench
+  (`make part-bench`) shows the fault. No stream at the top's ports that makes
+  a dwell wait was found, and it is not proved that none exists.
+- The partition's sign-off configuration gained the partition bench (an extra
+  bench for coverage and mutants) and the check `faults` after rel5. They
+  have run only in the function group of `make ci` (ci-2cff72f: mutants 28 of
+  30 and 18 of 20, faults 1 of 1), not in a whole sign-off run.
+- Partition mutant 105 (`noise_thr_q` loaded outside the request) is not
+  caught by the partition bench either: its `held` run keeps the settings
+  constant and starts the waiting pass long before the next dwell reaches
+  position 56 of its write pass (runs/mutants.rst).
 - Top mutant 110 is caught by a bench run but not counted by the sign-off
   tool; the unreachability of top mutant 9 is argued, not proved; top mutant
   97 (a clock gate enable term) was proved equivalent in some draws and
@@ -159,9 +179,13 @@ installs pytest). Only `SIGNOFF PASS` from `signoff` counts as signed off.
 
 The test command is `make ci`, which `.ci/run` calls. It runs the model's unit
 tests, regenerates the vectors and compares them with `tests/cases/`, runs the
+partition bench (`make part-bench`: `dpm_part` alone at `FFT_WIDTH` 16 and 20,
+after its vectors are compared with `model/gen_part_bench.py`), runs the
 four-state Icarus simulation after reset and the core reset race at the
 register crossing (`make reset-race`, Icarus), runs `signoff run --only
-lock,design,bench,coverage,mutants` on both levels, takes the partition through
+lock,design,bench,coverage,mutants` on both levels (with `faults` on the
+partition, which plants the patch in `tests/faults` and expects the partition
+bench to fail), takes the partition through
 synthesis, floorplan, power grid, scan flop swap and placement, checks the
 placed floorplan against its targets, runs `signoff run --early` on both levels
 and checks that the withdrawn memory shape appears nowhere in the build.
@@ -185,7 +209,8 @@ The release run is `signoff run signoff/NAME.toml --release` on each level
 after `make signoff`, each with its own `--out`.
 
 Other targets: `make cases` (vectors from `model/gen_cases.py`), `make bench`
-(all bench runs in Verilator), `make place-part`, `make place-top`,
+(all bench runs in Verilator), `make part-vectors` (the partition bench's
+vectors from `model/gen_part_bench.py`), `make place-part`, `make place-top`,
 `make eco-part` (the ECO stage on the routed partition, which `make
 final-part` runs first), `make eco-top` (the top's own ECO stage, which balances the clock on
 extracted parasitics, repairs and routes again), `make swap-top` (the swap stage after it,
@@ -211,7 +236,7 @@ which the sign-off bench does not carry.
 | `models/` | behavioural models of the three SRAM shapes, used in simulation |
 | `model/` | Python reference model and vector generator |
 | `tb/` | self-checking top-level testbench |
-| `tests/` | generated vectors (`tests/cases`), model unit tests, four-state, reset race and scan shift simulations |
+| `tests/` | generated vectors (`tests/cases`), model unit tests, the partition bench (`tests/part_bench`), planted faults (`tests/faults`), four-state, reset race and scan shift simulations |
 | `constraints/` | SDC by level and mode |
 | `flow/` | flow settings and the own Tcl stages |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
