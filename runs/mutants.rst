@@ -338,12 +338,17 @@ In the model of the twelve runs no dwell waits for its pass
 pass-margins-20 of commit 09c950d). The least margin between the last edge at
 which the previous pass or its sums are in the way and the earliest start of
 the next pass is 13 edges in ``map`` (partition 1, cell 365) and 16 edges in
-each other run, at both widths. The 16 edges come from the end of a group
-followed by a flush: the flushed dwell's writes slow the pass of the dwell
-before it to one read in two cycles, and the flushed dwell's flag returns
-about 150 edges after the flag of the dwell before it. A map read ahead of an
-update moves an update by 2 edges, as in ``map``, and the moment unit takes
-every result within 240 cycles, less than one group. So no run of the top
+each other run, at both widths. The tight case is the end of a group
+followed by a flush. The flushed dwell's bin words are written in every
+second cycle, which slows the pass of the dwell before it (a read takes every
+cycle without a write, specification section Partition), and the flushed
+dwell's flag follows soon after that pass. A map read ahead of an update
+moves the update by 2 edges (specification, section Clutter map controller),
+as in ``map``. The moment unit's takes are about 60 cycles apart at the
+fastest (``step_q`` counts to ``StepNextWake`` = 57, then two arm edges, in
+``rtl/top/dpm_moment.sv``), so four results take about 240 cycles, less than
+one group of 256. These reasons are read from the
+specification and the RTL; only the margins above were measured. So no run of the top
 bench shows the fault, and no stream at the top's ports that makes a dwell
 wait was found. That none exists is argued here, not proved.
 
@@ -365,7 +370,9 @@ In ci-2cff72f the partition's draw also ran the partition bench as an extra
 bench. It caught 28 of 30 (all) and 18 of 20 (control), with the same
 survivors 8, 12, 98 and 105 as before. The bench does not reach partition 105:
 
-- In ``held`` the waiting pass starts about 45 edges after its flag.
+- In ``held`` the bench takes the held result 40 edges after the waiting
+  dwell's flag (``HELD_TAKE_DELAY``), and the waiting pass starts a few
+  edges after that take.
 - The next dwell reaches position 56 of its write pass only when the flush
   pushes it out, after the waiting pass has started.
 - The settings are the same for every dwell.

@@ -1266,6 +1266,15 @@ plus the macros. Overflow is global routing's, DRC the sign-off deck's markers b
      - 
      - 
      - 
+   * - ci-112e0ed
+     - both
+     - .ci/run on a clean clone of commit 112e0ed (the records of the partition bench) with an empty HOME (30 minutes, 13:06 to 13:36); 11 passed, faults 1 of 1
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - rel6
      - dpm_part
      - make signoff JOBS=6 of commit 0ad676f (design inputs as da5255a) from an empty build/ in a fresh clone, started 15:31: partition to GDS and views at 16:40 (detailed routing 24 minutes); sign-off SIGNOFF PASS, 29 checks (setup +13.9 ps at SS, hold +7.6 ps at FF, 181,760 um of wire, 17.3 mW)

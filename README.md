@@ -53,8 +53,9 @@ cores, ran from start to end in one session, 03:31 to 08:08: partition
   (ci-0ad676f, 10 passed, 18 minutes), of 24cfd4e (ci-24cfd4e, 10 passed,
   19 minutes), of 4ba9b24 (ci-4ba9b24, 10 passed, 18 minutes), of 93b0839
   (ci-93b0839, 10 passed, 20 minutes), of 3dd008b (ci-3dd008b, 10 passed,
-  20 minutes) and of 2cff72f, which adds the partition bench and its fault
-  (ci-2cff72f, 11 passed, 31 minutes); the commits after da5255a change no
+  20 minutes), of 2cff72f, which adds the partition bench and its fault
+  (ci-2cff72f, 11 passed, 31 minutes), and of 112e0ed, its records
+  (ci-112e0ed, 11 passed, 30 minutes); the commits after da5255a change no
   RTL, constraint or flow file, and 2cff72f adds to the partition's sign-off
   configuration.
 
